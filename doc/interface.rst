@@ -370,9 +370,17 @@ Resets
 ============== ========= ============ =========================================
 reset          domain    min. length  what it clears
 ============== ========= ============ =========================================
-rst_n          clk       see spec     stops, shadows, counters, MBIST sequencer
-apb_presetn    pclk      see spec     APB registers and the pclk handshake side
-tap_trst_n     tck       see spec     TAP, instruction register, start toggle
+rst_n          clk       200 ns       stops, shadows, counters, MBIST
+                                      sequencer, and through synchronized
+                                      copies the pclk and tck halves of its
+                                      handshakes and both MBIST status copies
+apb_presetn    pclk      50 ns        APB registers and the pclk handshake
+                                      side, and through a synchronized copy
+                                      the clk half of its handshakes
+tap_trst_n     tck       200 ns       TAP, instruction register, start toggle,
+                                      the TAP's status copy, and through a
+                                      synchronized copy the clk half of the
+                                      start handshake
 ============== ========= ============ =========================================
 
 Each reset asserts asynchronously and is released through a two-flop

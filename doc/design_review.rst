@@ -1,0 +1,221 @@
+Design review
+=============
+
+The plan of the ring row was reviewed before design work began, working from
+the requirements and the plan alone. Each finding below is a case that fails
+under the plan as it stood, with the fix that the plan now carries. Rows R1
+to R12 come from the review of the first plan and R13 to R18 from the review
+of the revised plan. Rows from R19 on were found while the specification was
+written. No requirement was eased.
+
+Testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - A three-flit packet routed express waits in local channel 0 behind a
+       held express output. A one-flit local packet arrives behind it and
+       overwrites the channel's route table, so the first packet's tail
+       leaves on the local output and the express output stays locked. With
+       the head's tail bit only in the macro, the allocator could also grant
+       only every second cycle.
+     - high
+     - Each buffer entry's route and tail are kept in flops beside the buffer
+       (576 flops a stop), and the allocator reads them at the read pointer.
+       The route table serves only the write side.
+     - ``test=review`` (two queued packets with different routes behind a
+       held lock, single-flit packets back to back), ``test=workload``, the
+       pipeline model
+   * - R2
+     - With the local input saturated, a tile sends a four-flit packet with
+       its flits 50 cycles apart. Its head holds the local output for about
+       150 cycles and the output rate falls to about 0.85.
+     - medium
+     - The injection input requests an output only once the packet's tail is
+       buffered. A packet is at most 32 flits and no longer than the
+       injection limit.
+     - ``test=review`` (slow tile, saturated ring input, rate stays at one)
+   * - R3
+     - A clk reset required after MBIST left the shadows at reset values with
+       nothing to reload them, and the still-loaded TAP instruction gave a
+       new start edge after the reset, so MBIST restarted under traffic.
+     - high
+     - No reset after MBIST. The start is one toggle event with an
+       acknowledge, the clk side follows the toggle through its reset, the
+       sequencer waits for the ring enable to be clear and the stops empty,
+       and done and the flags clear at the next start.
+     - ``test=mbist`` (MBIST then traffic, no reset), ``test=resets``
+       (``rst_n`` pulsed with MBIST_START loaded, no restart)
+   * - R4
+     - One row takes ``rst_n`` in mid-traffic. Its upstream neighbour loses
+       the credits of the dropped flits and stops, and its downstream counts
+       go wrong. A tile that leaves reset before its stop loses its first
+       flit's credit.
+     - high
+     - ``rst_n`` is a reset of the whole fabric. Every link carries a
+       ``ready`` level that is low in reset, while the ring is disabled,
+       during MBIST and until the configuration is loaded. A single-row reset
+       in traffic is stated as not supported.
+     - ``test=resets`` (neighbour and tile models reset together, released
+       one and two cycles apart, a flit offered in the first cycle after
+       ``ready`` rises)
+   * - R5
+     - Software writes node IDs during ``rst_n``. The reset clears the
+       handshake, nothing loads the shadows, and a flit for node 9 never
+       ejects. A pclk reset alone followed by one write loads reset values
+       into the running fabric.
+     - high
+     - After a clk reset every shadow is loaded from the APB registers before
+       ``ready`` rises. Later writes load only their own register. A pclk
+       reset alone leaves the shadows and traffic as they were. A ring enable
+       bit, clear at reset, holds traffic until software has configured the
+       row.
+     - ``test=resets``, ``test=apb`` (configuration written during
+       ``rst_n``, clk reset alone, pclk reset alone in mid-traffic)
+   * - R6
+     - With synchronous flops only, ``tap_trst_n`` does nothing while TCK is
+       stopped. The TAP keeps a random power-up state that may decode as
+       MBIST_START, and the four-state simulation shows an unknown start.
+     - medium
+     - The TAP controller, instruction register and start toggle use
+       asynchronous-clear flops on ``tap_trst_n``, off the scan chains. Scan
+       mode holds the TAP in reset.
+     - four-state simulation with TCK stopped during ``tap_trst_n``,
+       ``test=tap``
+   * - R7
+     - At the start of a second run, or at a clk reset, done falls in clk
+       while pclk and tck still see it high for a few of their cycles. A read
+       then pairs done with cleared or newer flags and reports a failing
+       macro as passing.
+     - medium
+     - Each reading domain copies done and the 48 flags into its own register
+       on a synchronized event and serves reads only from that copy.
+     - ``test=mbist`` (status read over APB and the TAP across the end of one
+       run and the start of the next)
+   * - R8
+     - The kit's macro Liberty charges 1.345 pJ per clock edge, about 5.7 mW a
+       macro at one read and one write per cycle, against the 1.6 mW of the
+       requirements. The row then runs near 4 W/mm2, and a row share of 1.9%
+       with one source point a bump reads 3.4 to 7%.
+     - high
+     - Sign-off's Liberty power is taken as the harder figure and
+       ``power.macro_mw`` is not set. The SRAM wrapper gates the macro
+       clocks. The split is 0.4% for the stop and 2.0% for the row, each bump
+       is modelled as source points under its pad with a dense M8 and M9
+       mesh, and IR runs on the first placed row.
+     - the IR run at both levels on both workloads, and the project's script
+       that finds the larger workload
+   * - R9
+     - A 66 by 132 um stop fitted to 46% at synthesis grows 8 to 24% in cell
+       area through scan, hold buffers and repair, and ends at 48 to 55%.
+     - medium
+     - The core is sized as (1.15 x synthesized cell area + macros) / 0.46,
+       about 69 by 138 um, and fitted again after the first routed run.
+     - the stop's placement check (utilization on the routed stop)
+   * - R10
+     - Only M6 crosses a macro column east to west. About 700 wires over each
+       column would fill 86% of its M6 tracks after the supply straps.
+     - medium
+     - The bypass slots' pins stand in the north and south bands, so the
+       bypass lanes pass beside the columns and about 310 wires cross each.
+     - global route of the stop (no overflow, congestion map and picture in
+       the run record)
+   * - R11
+     - The cell ceiling of 44,000 a stop (24,000 top) lets the size check
+       pass at 66,000 (36,000), three times the estimate.
+     - medium
+     - No change. The ceiling is twice each estimate, because synthesis
+       settings alone move the count by half. The sizing parameter holds the
+       count near the 22,000 and 12,000 estimates.
+     - the targets script (both counts against their estimates)
+   * - R12
+     - A clock trunk that splits twice reaches four ends, not eight stops.
+     - low
+     - The trunk splits three times.
+     - the targets script (skew and insertion delay on the routed row)
+   * - R13
+     - Clearing the ring enable stops a row from draining, because its stops
+       drop ``ready`` toward their senders. Flits stay in the buffers and
+       MBIST waits forever for empty stops.
+     - high
+     - An injection enable stops new packets while the ring keeps running.
+       Software clears it in every row, waits for every stop to be empty,
+       then clears the ring enable and starts MBIST.
+     - ``test=mbist`` (drain procedure under traffic, then MBIST)
+   * - R14
+     - A sender that started a flit just before seeing ``ready`` fall delivers
+       it after MBIST has taken the macros, and the flit is dropped.
+     - high
+     - MBIST starts only after 64 quiet cycles with every stop empty and the
+       ring enable clear, restarted by any arrival. The worst ready and flit
+       round trip is 16 cycles (express lane across a row end).
+     - ``test=mbist`` (arrivals inside the quiet window)
+   * - R15
+     - A second MBIST run is started. Before its status is cleared, a reader
+       sees done still high from the first run and reports its pass for the
+       second.
+     - high
+     - The sequencer clears done when it accepts a start, the TAP clears its
+       copy when it issues a start, and the readers copy on a result toggle
+       that flips once per finished run.
+     - ``test=mbist`` (two runs, the second with a planted fault)
+   * - R16
+     - March C- with solid data only never puts opposite values on two bits
+       of one word, so a short between them passes.
+     - medium
+     - Seven backgrounds, solid and stripes of 1, 2, 4, 8, 16 and 32 bits.
+       Any two bits of a word differ under one of them.
+     - ``test=mbist`` (macro model with two bits of one word shorted)
+   * - R17
+     - Software lowers the injection limit while a tile is sending a packet
+       longer than the new limit. The packet can never be fully buffered and
+       injection blocks.
+     - medium
+     - A new injection limit takes effect only at an edge after which no
+       injection packet is open, and the tile sizes each packet by the limit
+       in force when it starts.
+     - ``test=review`` (limit lowered in mid-packet)
+   * - R18
+     - The MBIST start was a toggle in one part of the plan and a rising edge
+       of a level in another. A level stays high across a clk reset and
+       starts MBIST again.
+     - medium
+     - One scheme throughout: a toggle, a two-flop synchronizer, a start on
+       either change, and an acknowledge back to the TAP.
+     - ``test=tap``, ``test=resets``
+   * - R19
+     - The TAP issues a start within about two TCK periods after a run ends.
+       Its status copy then takes the ended run's done and flags, and
+       MBIST_STAT reports that run as the answer to the new start.
+     - medium
+     - The TAP takes no status copy while its own start is pending. By the
+       time the acknowledge is seen the sequencer has cleared done.
+     - ``test=tap`` (start issued in each TCK cycle around the end of a run)
+   * - R20
+     - Software reads STATUS.stop_empty row by row. A flit that crosses from
+       an unread row into a row already read escapes the drain check, stops
+       in a row whose ring enable is clear, and that row's MBIST waits with
+       busy high.
+     - low
+     - No hardware change, because nothing is lost and the pending start
+       stays armed. The specification gives the recovery: after 10 us of
+       busy, set the ring enable in every row, drain again and clear it.
+     - ``test=mbist`` (flit in flight between rows at the drain check)
+   * - R21
+     - A pulse on ``apb_presetn`` shorter than one pclk period clears the
+       pclk request toggle after the clk side's hold window has ended. The
+       clk side takes it as a request and loads a reset value into a running
+       shadow.
+     - high
+     - Each reset's minimum length is derived from the hold windows (about
+       9 ns needed for ``apb_presetn``) and set to four periods of the
+       slowest clock it clears plus a quarter: 200 ns, 50 ns and 200 ns.
+     - ``test=resets`` (each reset at its minimum length, in each phase of
+       the other clocks)
