@@ -1,0 +1,55 @@
+// Behavioural model of the kit's 64x64 register file, with its real pins
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+  string instance_path;
+
+  initial begin
+    instance_path = $sformatf("%m");
+  end
+
+  function automatic bit contains(string text, string pattern);
+    for (int i = 0; i + pattern.len() <= text.len(); i++) begin
+      if (text.substr(i, i + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [63:0] with_fault(logic [63:0] word);
+    logic [63:0] result;
+    result = word;
+    if (sram_fault::instance_pattern != "" && sram_fault::bit_index >= 0 && sram_fault::bit_index < 64) begin
+      if (contains(instance_path, sram_fault::instance_pattern)) begin
+        result[sram_fault::bit_index] = sram_fault::stuck_value;
+      end
+    end
+    return result;
+  endfunction
+
+  // Write
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read, held between reads
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= with_fault(memory[raddr_in]);
+    end
+  end
+
+endmodule
