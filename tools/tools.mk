@@ -1,0 +1,14 @@
+# How each step calls its tool. The Makefile names only these variables.
+
+# synthesis: tools/synth.tcl, with its settings in the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF*
+
+# layout: OpenROAD's command line and Tcl
+LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
+
+# timing of a saved layout, one mode a session
+TIMING = laypnr -no_splash -threads 1 -exit
+
+# equivalence: reference from the RTL, job file and proof, in one hook
+EQUIVALENCE = tools/equivalence.sh
