@@ -1,0 +1,149 @@
+# Dindigul-RS ring row
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+BUILD := build
+THREADS := 5
+
+include tools/tools.mk
+
+# Kit: ASAP7, slow corner for synthesis and layout
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_FLAVOURS := LVT RVT
+vt_letter = $(patsubst %VT,%,$(1))
+CELL_LEFS := $(foreach vt,$(VT_FLAVOURS) RVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_letter,$(vt))_1x_220121a.lef)
+CELL_LEFS := $(sort $(CELL_LEFS))
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+SLOW_CELL_LIBS := $(foreach vt,$(sort $(VT_FLAVOURS) RVT),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
+export CELL_LIBS = $(SLOW_CELL_LIBS)
+export DONT_USE = $(SYNTH_DONT_USE)
+
+# Content stamps. A stage is redone when the content of its inputs or its settings
+# change, not their dates, because a checkout lays every file anew.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2) && echo '$(3)'; } > $$@.new || { rm -f $$@.new; false; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+
+# ---------------------------------------------------------------------------
+# Stop partition
+
+STOP_TOP := ring_stop
+STOP_BUILD := $(BUILD)/stop
+STOP_RTL := $(call json_list,designs/stop.json,["files"])
+STOP_CONSTRAINTS := $(wildcard constraints/stop/*.sdc)
+STOP_SYNTH_SDC := constraints/stop/func.sdc
+STOP_LAYOUT_SDC := constraints/stop/layout.sdc
+STOP_MODES := func mbist shift capture
+STOP_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/stop/setup.tcl
+STOP_SETTINGS := $(THREADS) $(VT_FLAVOURS) $(SYNTH_DONT_USE)
+
+stop_env = STAGE_DIR=$(STOP_BUILD) LAYOUT_SDC=$(STOP_LAYOUT_SDC)
+
+$(eval $(call content_stamp,$(STOP_BUILD)/stamps/synth.md5,$(STOP_RTL) $(STOP_CONSTRAINTS) tools/synth.tcl,$(STOP_SETTINGS)))
+$(eval $(call content_stamp,$(STOP_BUILD)/stamps/floorplan.md5,$(STOP_FLOW_COMMON) flow/stop/floorplan.tcl flow/stop/pdn.tcl flow/stop/scan_swap.tcl,$(STOP_SETTINGS)))
+$(eval $(call content_stamp,$(STOP_BUILD)/stamps/place_global.md5,$(STOP_FLOW_COMMON) $(STOP_CONSTRAINTS) flow/stop/place_global.tcl flow/stop/scan_stitch.tcl,$(STOP_SETTINGS)))
+$(eval $(call content_stamp,$(STOP_BUILD)/stamps/place_detail.md5,$(STOP_FLOW_COMMON) $(STOP_CONSTRAINTS) flow/stop/place_detail.tcl,$(STOP_SETTINGS)))
+$(eval $(call content_stamp,$(STOP_BUILD)/stamps/timing.md5,$(STOP_FLOW_COMMON) $(STOP_CONSTRAINTS) flow/stop/report_timing.tcl,$(STOP_SETTINGS)))
+
+.PHONY: stop-synth stop-floorplan stop-place-global stop-place-detail stop-place stop-timing \
+        stop-flow-checks stop-equivalence stop-early stop-check-floorplan stop-picture ci-stop
+
+stop-synth: $(STOP_BUILD)/synth.v
+stop-floorplan: $(STOP_BUILD)/floorplan.odb
+stop-place-global: $(STOP_BUILD)/place_global.odb
+stop-place-detail stop-place: $(STOP_BUILD)/place_detail.odb
+
+$(STOP_BUILD)/synth.v: $(STOP_BUILD)/stamps/synth.md5
+	@mkdir -p $(STOP_BUILD)/logs $(STOP_BUILD)/reports
+	rm -rf $(STOP_BUILD)/synth_stages
+	SYNTH_TOP=$(STOP_TOP) SYNTH_NETLIST=$@.new SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
+	SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SYNTH_RTL='$(STOP_RTL)' \
+	SYNTH_SDC=$(STOP_SYNTH_SDC) SYNTH_STAGES=$(STOP_BUILD)/synth_stages \
+	$(SYNTHESIZE) > $(STOP_BUILD)/logs/synth.log 2>&1
+	mv $@.new $@
+
+$(STOP_BUILD)/floorplan.odb: $(STOP_BUILD)/stamps/floorplan.md5 $(STOP_BUILD)/synth.v
+	$(stop_env) NETLIST=$(STOP_BUILD)/synth.v $(LAYOUT) flow/stop/floorplan.tcl > $(STOP_BUILD)/logs/floorplan.log 2>&1
+
+$(STOP_BUILD)/place_global.odb: $(STOP_BUILD)/stamps/place_global.md5 $(STOP_BUILD)/floorplan.odb
+	$(stop_env) $(LAYOUT) flow/stop/place_global.tcl > $(STOP_BUILD)/logs/place_global.log 2>&1
+
+$(STOP_BUILD)/place_detail.odb: $(STOP_BUILD)/stamps/place_detail.md5 $(STOP_BUILD)/place_global.odb
+	$(stop_env) $(LAYOUT) flow/stop/place_detail.tcl > $(STOP_BUILD)/logs/place_detail.log 2>&1
+
+# Placed timing, one session a mode
+STOP_TIMING_REPORTS := $(foreach mode,$(STOP_MODES),$(STOP_BUILD)/reports/timing_$(mode).rpt)
+stop-timing: $(STOP_TIMING_REPORTS)
+$(STOP_BUILD)/reports/timing_%.rpt: $(STOP_BUILD)/stamps/timing.md5 $(STOP_BUILD)/place_detail.odb
+	@mkdir -p $(@D)
+	$(stop_env) MODE=$* MODE_SDC=constraints/stop/$*.sdc \
+	$(TIMING) flow/stop/report_timing.tcl > $@ 2>&1
+
+# Checks of the placed stop before sign-off: each mode's constraints, then macros and supply
+STOP_CHECKED_SDC := $(STOP_MODES) layout
+stop-flow-checks: $(foreach sdc,$(STOP_CHECKED_SDC),$(STOP_BUILD)/reports/constraints_$(sdc).rpt) $(STOP_BUILD)/reports/layout_checks.rpt
+$(STOP_BUILD)/reports/constraints_%.rpt: $(STOP_BUILD)/place_detail.odb flow/stop/check_constraints.tcl $(STOP_CONSTRAINTS)
+	@mkdir -p $(@D)
+	$(stop_env) MODE=$* MODE_SDC=constraints/stop/$*.sdc $(TIMING) flow/stop/check_constraints.tcl > $@.log 2>&1 || { grep -h FAIL $@.log | head -20; false; }
+	mv $@.log $@
+$(STOP_BUILD)/reports/layout_checks.rpt: $(STOP_BUILD)/place_detail.odb flow/stop/check_layout.tcl
+	@mkdir -p $(@D)
+	$(stop_env) $(TIMING) flow/stop/check_layout.tcl > $@.log 2>&1 || { grep -h FAIL $@.log | head -20; false; }
+	mv $@.log $@
+
+# Equivalence of the placed, scan-stitched netlist with the RTL, scan_en held low
+stop-equivalence: $(STOP_BUILD)/reports/equivalence.rpt
+$(STOP_BUILD)/reports/equivalence.rpt: $(STOP_BUILD)/place_detail.odb $(STOP_BUILD)/stamps/synth.md5 tools/equivalence.sh
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) $(EQUIVALENCE) $(STOP_BUILD)/equivalence $(STOP_TOP) $(STOP_BUILD)/place_detail.v \
+	    $(STOP_BUILD)/synth_stages east_scan_out scan_en -- $(STOP_RTL) > $@.log 2>&1 || { tail -5 $@.log; false; }
+	mv $@.log $@
+
+# Floorplan and scan plan of the placed stop
+stop-check-floorplan: $(STOP_BUILD)/reports/check_floorplan.rpt
+$(STOP_BUILD)/reports/check_floorplan.rpt: $(STOP_BUILD)/place_detail.odb scripts/check_floorplan.tcl flow/stop/setup.tcl $(STOP_BUILD)/place_global.odb
+	@mkdir -p $(@D)
+	CHECK_DEF=$(STOP_BUILD)/place_detail.def CHECK_CHAINS=$(STOP_BUILD)/scan_chains.txt \
+	$(TIMING) scripts/check_floorplan.tcl > $@.log 2>&1 || { grep -h FAIL $@.log | head -40; false; }
+	mv $@.log $@
+
+# Layout picture of the placed stop
+stop-picture: $(STOP_BUILD)/place_detail.png
+$(STOP_BUILD)/place_detail.png: $(STOP_BUILD)/place_detail.odb flow/common/picture.tcl
+	PICTURE_DEF=$(STOP_BUILD)/place_detail.def PICTURE=$@ PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -threads 1 -exit flow/common/picture.tcl > $(STOP_BUILD)/logs/picture.log 2>&1
+
+# Sign-off's early run: constraints of every mode and taps, on the placed stop
+stop-early: $(STOP_BUILD)/place_detail.odb
+	signoff run signoff/stop.toml --early $(STOP_BUILD)/place_detail.def --out $(STOP_BUILD)/early -j $(THREADS) \
+	    > $(STOP_BUILD)/reports/early.rpt 2>&1 || { tail -8 $(STOP_BUILD)/reports/early.rpt; false; }
+	tail -3 $(STOP_BUILD)/reports/early.rpt
+
+# CI for the stop: the flow through placement, its checks, equivalence and the early sign-off run
+STOP_CI_STEPS := stop-synth stop-floorplan stop-place-global stop-place-detail stop-flow-checks stop-timing \
+                 stop-equivalence stop-early stop-check-floorplan
+ci-stop:
+	@mkdir -p $(STOP_BUILD)/reports
+	@rm -f $(STOP_BUILD)/reports/ci_times.txt
+	@for step in $(STOP_CI_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || exit 1; \
+	    echo "$$step $$(( $$(date +%s) - start )) s" | tee -a $(STOP_BUILD)/reports/ci_times.txt; \
+	done

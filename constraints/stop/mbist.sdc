@@ -1,0 +1,14 @@
+# MBIST at full rate
+set clk_period 943
+set tile_row_budget 470
+source [file join [file dirname [info script]] clock.sdc]
+
+# The scan logic is idle outside test.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# MBIST owns the macros: the stop's registered mbist_active is held high. The kit's
+# flops drive QN alone, so that pin is held low.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *mbist_active_q*] -filter "name == QN"]
+
+source [file join [file dirname [info script]] interface.sdc]
