@@ -147,3 +147,8 @@ ci-stop:
 	    $(MAKE) --no-print-directory $$step || exit 1; \
 	    echo "$$step $$(( $$(date +%s) - start )) s" | tee -a $(STOP_BUILD)/reports/ci_times.txt; \
 	done
+
+# ---------------------------------------------------------------------------
+# Row level
+
+include flow/row/row.mk

@@ -1,0 +1,18 @@
+# Scan capture: all three clock pins at 100 MHz, every port at 40% of the period
+set clk_period 10000
+set pclk_period 10000
+set tck_period 10000
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Scan mode is on while the tester captures
+set_case_analysis 1 [get_ports scan_mode]
+# Scan flops capture the functional paths
+set_case_analysis 0 [get_ports scan_en]
+
+set ring_budget 4000
+set tile_budget 4000
+set apb_budget 4000
+set tap_budget 4000
+set scan_budget 4000
+set reset_bound 4000
+source [file join [file dirname [info script]] interface.sdc]

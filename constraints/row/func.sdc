@@ -1,0 +1,19 @@
+# Functional mode
+set clk_period 943
+set pclk_period 10000
+set tck_period 40000
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Scan mode is off in the functional modes
+set_case_analysis 0 [get_ports scan_mode]
+# Scan shift is held off with it
+set_case_analysis 0 [get_ports scan_en]
+
+# Port budgets, with TAP and scan at 40% of their clock's period
+set ring_budget 380
+set tile_budget 470
+set apb_budget 4500
+set tap_budget [expr {0.4 * $tck_period}]
+set scan_budget [expr {0.4 * $clk_period}]
+set reset_bound 943
+source [file join [file dirname [info script]] interface.sdc]

@@ -1,0 +1,184 @@
+# Row level: synthesis with the stops as hardened blocks, then floorplan, pins,
+# power grid and placement of the top logic. Each stage leaves a database and
+# a DEF in build/row, and runs again only when the content of its inputs
+# changes (a stamp holds their checksum).
+
+ifeq ($(origin SYNTHESIZE),undefined)
+include tools/tools.mk
+endif
+
+ROW_DIR := build/row
+ROW_THREADS := 4
+ROW_PLATFORM := /opt/orfs/flow/platforms/asap7
+ROW_MODES := func mbist shift capture
+$(ROW_DIR)/%: THREADS = $(ROW_THREADS)
+
+# sources, in dependency order
+ROW_RTL := $(sort $(wildcard rtl/common/*.sv)) \
+	$(sort $(filter-out rtl/row/ring_row.sv,$(wildcard rtl/row/*.sv))) rtl/row/ring_row.sv
+
+# cells at the slow corner; SLVT is taken only where timing needs it (about 5%
+# of the top logic)
+ROW_VT := LVT RVT SLVT
+ROW_LIB_DIR := $(ROW_PLATFORM)/lib/NLDM
+ROW_CELL_LIBS := $(foreach vt,$(ROW_VT),$(ROW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ROW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ROW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ROW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ROW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ROW_TECH_LEF := $(ROW_PLATFORM)/lef/asap7_tech_1x_201209.lef
+ROW_CELL_LEFS := $(foreach vt,$(ROW_VT),$(ROW_PLATFORM)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+ROW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF*
+
+# The stop's views, once its flow has written them, else the provisional ones
+# that flow/row/stop_abstract.tcl makes from the stop's plan.
+ROW_STOP_LEF := $(firstword $(wildcard build/stop/views/ring_stop.lef) $(ROW_DIR)/provisional/ring_stop.lef)
+ROW_STOP_LIB := $(firstword $(wildcard build/stop/views/ring_stop_slow.lib) $(ROW_DIR)/provisional/ring_stop.lib)
+
+ROW_NETLIST := $(ROW_DIR)/synth/ring_row.v
+# The SRAMs' view is read too, though its cells stand only inside the stops, so
+# that the constraints find what sign-off finds.
+ROW_MACRO_LIBS := $(ROW_STOP_LIB) $(ROW_LIB_DIR)/fakeregfile_64x64.lib
+ROW_LAYOUT_ENV := TECH_LEF=$(ROW_TECH_LEF) CELL_LEFS="$(ROW_CELL_LEFS)" MACRO_LEFS="$(ROW_STOP_LEF)" \
+	CELL_LIBS="$(ROW_CELL_LIBS)" MACRO_LIBS="$(ROW_MACRO_LIBS)" PLATFORM_DIR=$(ROW_PLATFORM) \
+	STAGE_DIR=$(ROW_DIR) NETLIST=$(ROW_NETLIST) LAYOUT_SDC=constraints/row/func.sdc \
+	DONT_USE="$(ROW_DONT_USE)" STOP_TYPICAL_ONLY=$(if $(filter $(ROW_DIR)/provisional/%,$(ROW_STOP_LIB)),1,0)
+
+# A stamp is rewritten only when the checksum of its inputs and settings changes.
+ROW_SETTINGS = $(ROW_VT) $(ROW_DONT_USE) $(ROW_THREADS)
+define row_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(ROW_SETTINGS)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: row-synth row-floorplan row-pins row-pdn row-bumps row-place row-timing row-ir row-early row-early-placed row-crossings row-checks row-views ROW_ALWAYS
+
+# provisional stop views
+ROW_PROVISIONAL := $(ROW_DIR)/provisional/ring_stop.lef $(ROW_DIR)/provisional/ring_stop.lib
+$(ROW_PROVISIONAL) &: flow/row/stop_abstract.tcl
+	tclsh flow/row/stop_abstract.tcl $(ROW_DIR)/provisional/ring_stop.lef $(ROW_DIR)/provisional/ring_stop.lib
+
+row-views: $(ROW_STOP_LEF) $(ROW_STOP_LIB)
+
+# synthesis
+ROW_SYNTH_INPUTS := $(ROW_RTL) $(wildcard constraints/row/*.sdc) tools/synth.tcl $(ROW_STOP_LIB) $(ROW_STOP_LEF)
+$(ROW_DIR)/synth.stamp: ROW_ALWAYS $(ROW_STOP_LEF) $(ROW_STOP_LIB)
+	$(call row_stamp,$(ROW_SYNTH_INPUTS))
+
+$(ROW_NETLIST): $(ROW_DIR)/synth.stamp
+	@mkdir -p $(@D)
+	SYNTH_TOP=ring_row SYNTH_NETLIST=$@ SYNTH_THREADS=$(ROW_THREADS) SYNTH_DONT_USE="$(ROW_DONT_USE)" \
+	SYNTH_CELL_LIBS="$(ROW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(ROW_MACRO_LIBS)" \
+	SYNTH_LEFS="$(ROW_TECH_LEF) $(ROW_CELL_LEFS) $(ROW_STOP_LEF)" SYNTH_RTL="$(ROW_RTL)" \
+	SYNTH_SDC=constraints/row/func.sdc SYNTH_STAGES=$(ROW_DIR)/synth/stages \
+	$(SYNTHESIZE) > $(ROW_DIR)/synth/synth.log 2>&1 || (tail -20 $(ROW_DIR)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|^wns|^tns" $(ROW_DIR)/synth/synth.log
+
+row-synth: $(ROW_NETLIST)
+
+# layout stages, each from the last one's database
+ROW_COMMON := flow/common/read_lefs.tcl flow/common/read_libraries.tcl flow/common/save.tcl flow/row/setup.tcl
+
+$(ROW_DIR)/floorplan.stamp: ROW_ALWAYS $(ROW_NETLIST)
+	$(call row_stamp,$(ROW_COMMON) flow/row/floorplan.tcl $(ROW_NETLIST) $(ROW_STOP_LEF) $(ROW_STOP_LIB))
+$(ROW_DIR)/floorplan.odb: $(ROW_DIR)/floorplan.stamp
+	$(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/floorplan.tcl > $(ROW_DIR)/floorplan.log 2>&1 || (tail -20 $(ROW_DIR)/floorplan.log; exit 1)
+	grep "^Floorplan:" $(ROW_DIR)/floorplan.log
+
+$(ROW_DIR)/pins.stamp: ROW_ALWAYS $(ROW_DIR)/floorplan.odb
+	$(call row_stamp,$(ROW_COMMON) flow/row/pins.tcl $(ROW_DIR)/floorplan.odb)
+$(ROW_DIR)/pins.odb: $(ROW_DIR)/pins.stamp
+	$(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/pins.tcl > $(ROW_DIR)/pins.log 2>&1 || (tail -20 $(ROW_DIR)/pins.log; exit 1)
+	grep "^Pins:" $(ROW_DIR)/pins.log
+
+$(ROW_DIR)/pdn.stamp: ROW_ALWAYS $(ROW_DIR)/pins.odb
+	$(call row_stamp,$(ROW_COMMON) flow/row/pdn.tcl $(ROW_DIR)/pins.odb)
+$(ROW_DIR)/pdn.odb: $(ROW_DIR)/pdn.stamp
+	$(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/pdn.tcl > $(ROW_DIR)/pdn.log 2>&1 || (tail -20 $(ROW_DIR)/pdn.log; exit 1)
+	grep "^Grid:" $(ROW_DIR)/pdn.log
+
+# bump feed points, for the IR analysis and sign-off's [power] sources
+$(ROW_DIR)/bumps.toml: $(ROW_DIR)/pdn.odb flow/row/bumps.tcl
+	$(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/bumps.tcl > $(ROW_DIR)/bumps.log 2>&1 || (tail -20 $(ROW_DIR)/bumps.log; exit 1)
+	grep "^Bumps:" $(ROW_DIR)/bumps.log
+	@grep "^sources\." signoff/row.toml | cmp -s - $@ \
+	|| { echo "signoff/row.toml: [power] sources differ from $@; paste its lines there"; false; }
+
+$(ROW_DIR)/place_global.stamp: ROW_ALWAYS $(ROW_DIR)/pdn.odb
+	$(call row_stamp,$(ROW_COMMON) flow/row/place_global.tcl $(ROW_DIR)/pdn.odb $(wildcard constraints/row/*.sdc))
+$(ROW_DIR)/place_global.odb: $(ROW_DIR)/place_global.stamp
+	$(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/place_global.tcl > $(ROW_DIR)/place_global.log 2>&1 || (tail -20 $(ROW_DIR)/place_global.log; exit 1)
+
+$(ROW_DIR)/place_detail.stamp: ROW_ALWAYS $(ROW_DIR)/place_global.odb
+	$(call row_stamp,$(ROW_COMMON) flow/row/place_detail.tcl $(ROW_DIR)/place_global.odb)
+$(ROW_DIR)/place_detail.odb: $(ROW_DIR)/place_detail.stamp
+	$(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/place_detail.tcl > $(ROW_DIR)/place_detail.log 2>&1 || (tail -20 $(ROW_DIR)/place_detail.log; exit 1)
+	grep "^Placed:" $(ROW_DIR)/place_detail.log
+
+row-floorplan: $(ROW_DIR)/floorplan.odb
+row-pins: $(ROW_DIR)/pins.odb
+row-pdn: $(ROW_DIR)/pdn.odb
+row-bumps: $(ROW_DIR)/bumps.toml
+row-place: $(ROW_DIR)/place_detail.odb
+
+# placed timing at the slow corner, one mode a session, ideal clocks
+ROW_TIMING_REPORTS := $(foreach mode,$(ROW_MODES),$(ROW_DIR)/reports/timing_$(mode).txt)
+$(ROW_DIR)/reports/timing_%.txt: $(ROW_DIR)/place_detail.odb flow/row/report_timing.tcl constraints/row/%.sdc
+	@mkdir -p $(@D)
+	$(ROW_LAYOUT_ENV) MODE=$* MODE_SDC=constraints/row/$*.sdc $(TIMING) flow/row/report_timing.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
+	grep -E "^(Mode|tns|worst slack)" $@
+
+row-timing: $(ROW_TIMING_REPORTS)
+
+# The placed row against each mode's constraints, and its macros and supply.
+# The stop's layout check serves every level, since it finds all it needs by query.
+ROW_CHECKS := $(foreach mode,$(ROW_MODES),$(ROW_DIR)/reports/constraints_$(mode).rpt) $(ROW_DIR)/reports/layout_checks.rpt
+$(ROW_DIR)/reports/constraints_%.rpt: $(ROW_DIR)/place_detail.odb flow/row/check_constraints.tcl $(wildcard constraints/row/*.sdc)
+	@mkdir -p $(@D)
+	$(ROW_LAYOUT_ENV) MODE=$* MODE_SDC=constraints/row/$*.sdc $(TIMING) flow/row/check_constraints.tcl > $@.log 2>&1 \
+	|| { grep -h FAIL $@.log | head -20; false; }
+	mv $@.log $@
+$(ROW_DIR)/reports/layout_checks.rpt: $(ROW_DIR)/place_detail.odb flow/stop/check_layout.tcl
+	@mkdir -p $(@D)
+	$(ROW_LAYOUT_ENV) $(TIMING) flow/stop/check_layout.tcl > $@.log 2>&1 || { grep -h FAIL $@.log | head -20; false; }
+	mv $@.log $@
+
+row-checks: $(ROW_CHECKS)
+
+# first static IR estimate of the placed row, at the typical corner, with the
+# stop's logic power from its own placed netlist
+ROW_POWER_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(ROW_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+ROW_STOP_NETLIST := build/stop/place_detail.v
+ROW_POWER_ENV := POWER_LIBS="$(ROW_POWER_LIBS)" STOP_NETLIST=$(ROW_STOP_NETLIST)
+$(ROW_DIR)/stop_power.tcl: $(ROW_STOP_NETLIST) flow/row/stop_power.tcl
+	$(ROW_LAYOUT_ENV) $(ROW_POWER_ENV) MACRO_LEFS=$(ROW_PLATFORM)/lef/fakeregfile_64x64.lef \
+	MACRO_LIBS=$(ROW_LIB_DIR)/fakeregfile_64x64.lib $(LAYOUT) flow/row/stop_power.tcl > $(ROW_DIR)/stop_power.log 2>&1 \
+	|| (tail -20 $(ROW_DIR)/stop_power.log; exit 1)
+	grep "^Stop power:" $(ROW_DIR)/stop_power.log
+
+$(ROW_DIR)/reports/ir.txt: $(ROW_DIR)/place_detail.odb $(ROW_DIR)/bumps.toml $(ROW_DIR)/stop_power.tcl flow/row/ir.tcl
+	@mkdir -p $(@D)
+	$(ROW_LAYOUT_ENV) $(ROW_POWER_ENV) $(LAYOUT) flow/row/ir.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	mv $@.log $@
+	grep "^IR:" $@
+
+row-ir: $(ROW_DIR)/reports/ir.txt
+
+# sign-off's constraint checks on the synthesized netlist and on the placed row;
+# with the provisional stop views, which have one view for every corner
+ROW_EARLY_VIEWS := $(if $(filter $(ROW_DIR)/provisional/%,$(ROW_STOP_LEF)),-D stop_lef=$(ROW_STOP_LEF)) \
+	$(if $(filter $(ROW_DIR)/provisional/%,$(ROW_STOP_LIB)),-D stop_lib_slow=$(ROW_STOP_LIB) \
+	-D stop_lib_typical=$(ROW_STOP_LIB) -D stop_lib_fast=$(ROW_STOP_LIB) -D stop_typical_only=1)
+row-early: $(ROW_NETLIST)
+	signoff run signoff/row.toml -j $(ROW_THREADS) --early $(ROW_NETLIST) --out build/signoff-early-row $(ROW_EARLY_VIEWS)
+
+row-early-placed: $(ROW_DIR)/place_detail.odb
+	signoff run signoff/row.toml -j $(ROW_THREADS) --early $(ROW_DIR)/place_detail.def --out build/signoff-early-row-placed $(ROW_EARLY_VIEWS)
+
+# sign-off's crossing check on the placed row, whose netlist it takes as final
+row-crossings: $(ROW_DIR)/place_detail.odb
+	signoff run signoff/row.toml -j $(ROW_THREADS) --only crossings --out build/signoff-crossings-row \
+	-D row_def=$(ROW_DIR)/place_detail.def $(ROW_EARLY_VIEWS)
+
+ROW_ALWAYS:

@@ -1,0 +1,84 @@
+# Row settings, by stage (um)
+
+set top ring_row
+
+# floorplan
+# West column, eight stops with channels between them, east column, and the
+# south strip below the stops. The stop's own abstract gives its outline; the
+# rest is rounded to the placement grid.
+set stop_cell ring_stop
+set stop_count 8
+set column_width 12.0
+set channel_width 6.0
+set strip_height 16.0
+set north_margin 1.62
+set site asap7sc7p5t
+# The strip's top rail would lie on the stop's edge, so the row under each stop
+# is cut.
+set stop_halo_x 0.54
+set stop_halo_y 0.27
+
+# clock trunk: a buffer site at each branch point and under each stop's clk pin
+set trunk_site_width 4.32
+set trunk_site_height 2.16
+
+# pins: ring lanes on M4 at the stop's lane heights, tile on M5 over the
+# stop's tile pins, the rest on M5 along the south edge
+set lane_layer M4
+set north_layer M5
+set south_layer M5
+set south_pitch 0.480
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+# Rails and the strip's M5 and M6 straps follow the stop's own grid. M7 runs
+# over everything and lands on the stops' M6 pins. M8 and M9 form the mesh
+# under the bumps at a seventh of the bump pitch, with VDD straps centred on
+# the VDD bumps and VSS straps half a pitch away, so that three straps of its
+# own net run under every pad.
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.300
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set m7_strap_width 0.544
+set m7_strap_pitch 4.32
+set m7_strap_offset 1.0
+set mesh_width 1.6
+set mesh_pitch [expr {50.0 / 7}]
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# bumps
+# VDD and VSS bumps each stand on a 50 um grid, the VSS grid 25 um off the VDD
+# grid in both directions, so VSS bumps also stand on the row's edges, their
+# pads half over the row. A bump feeds the M9 straps under its 16 um pad.
+set bump_pitch 50.0
+set bump_offset {VDD {25.0 25.0} VSS {0.0 0.0}}
+set pad_size 16.0
+set feed_step 2.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.45
+set place_seed 1
+
+# IR estimate
+# Each stop's six macros draw the kit Liberty's 1.345 pJ on every edge of rclk
+# and wclk, taken at one read and one write a cycle (5.7 mW a macro at 943 ps).
+set macro_edge_pj 1.345
+set macros_per_stop 6
+set clk_period_ps 943.0
+set supply_volts 0.7
+# M8 and M9 resistance per micron, from the kit's extraction rules
+set ir_layer_rc {M8 8.4e-3 M9 8.9e-3}
