@@ -678,7 +678,7 @@ module ring_row (
     .threshold         (apb_threshold),
     .load_ack          (load_ack),
     .config_loaded     (config_loaded),
-    .mbist_busy        (mbist_busy),
+    .mbist_active      (mbist_active),
     .ring_enable       (ring_enable),
     .cfg_ring_enable   (cfg_ring_enable),
     .cfg_inject_enable (cfg_inject_enable),

@@ -17,7 +17,7 @@ module row_config_shadow (
   output logic            load_ack,
   output logic            config_loaded,
 
-  input  logic            mbist_busy,
+  input  logic            mbist_active,
   output logic            ring_enable,
 
   output logic            cfg_ring_enable,
@@ -92,8 +92,8 @@ module row_config_shadow (
       ring_enable_q   <= 1'b0;
       inject_enable_q <= 1'b0;
     end else begin
-      ring_enable_q   <= ctrl_q[0] && loaded_q && !mbist_busy;
-      inject_enable_q <= ctrl_q[1] && loaded_q && !mbist_busy;
+      ring_enable_q   <= ctrl_q[0] && loaded_q && !mbist_active;
+      inject_enable_q <= ctrl_q[1] && loaded_q && !mbist_active;
     end
   end
 
