@@ -205,9 +205,13 @@ Testbench runs are named by their ``+test=`` argument.
        busy high.
      - low
      - No hardware change, because nothing is lost and the pending start
-       stays armed. The specification gives the recovery: after 10 us of
-       busy, set the ring enable in every row, drain again and clear it.
-     - ``test=mbist`` (flit in flight between rows at the drain check)
+       stays armed. The drain is judged by the sums of all rows' ejection
+       and injection counters instead, and the specification gives the
+       recovery: after 10 us of busy, set the ring enable in every row,
+       drain again and clear it.
+     - the link model (runs ``link_drain_by_rows``, which fails as
+       expected, and ``link_drain``, which passes); ``test=mbist``
+       (flit in flight between rows at the drain check)
    * - R21
      - A pulse on ``apb_presetn`` shorter than one pclk period clears the
        pclk request toggle after the clk side's hold window has ended. The

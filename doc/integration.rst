@@ -100,7 +100,10 @@ MBIST runs on all 48 macros of a row at once and needs the fabric empty,
 because a row with its ring enable clear cannot drain. The procedure is:
 
 1. clear CTRL.inject_enable in every row,
-2. wait until STATUS.stop_empty reads all ones in every row,
+2. drain by the counters: snapshot every row and add up all EJECT_COUNT
+   registers, then snapshot every row again and add up all INJECT_COUNT
+   registers, and repeat until the two sums are equal (STATUS.stop_empty
+   read row by row can miss a flit that moves between rows),
 3. clear CTRL.ring_enable in the row to be tested,
 4. load MBIST_START on the row's TAP and pass Update-DR,
 5. poll MBIST_STAT on the TAP, or MBIST_STATUS on APB, until done is 1,
@@ -109,7 +112,7 @@ because a row with its ring enable clear cannot drain. The procedure is:
 
 A run takes about 4.2 us after the row has been quiet for 64 clk cycles. No
 reset is needed afterwards. If busy stays high for more than 10 us, a flit
-has escaped the drain check of step 2. Set the ring enable in every row,
+is still in the row. Set the ring enable in every row,
 wait for empty again and clear it, and the pending run then starts.
 
 Deliverables

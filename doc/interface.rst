@@ -203,14 +203,24 @@ Injection. The injection input asks for an output only once the tail of its
 packet is in the injection buffer. ``tile_inject_limit`` follows
 ``cfg_inject_limit`` (clamped to 32) only at an edge after which no injection
 packet is open on either channel, so the limit stays fixed for the whole of a
-packet.
+packet. A packet longer than the limit in force when its first flit is sent
+never completes, because its tail can never be buffered; keeping packets within
+the limit is the tile's obligation. A flit that the tile sends to its own node
+is ejected on the channel on which it was injected.
+
+Ejection. Every grant to the ejection output reserves one entry of the
+ejection queue, so the queue never overflows. The queue is one FIFO for both
+channels. Its head goes to the tile when ``tile_eject_ready`` is high and the
+tile has a credit for the head's channel, so a head without a credit also holds
+back the other channel until the tile returns one.
 
 Credits. The stop returns a buffer's credit after the flit has been read. In
 reset all outstanding counts are zero and no credit is returned.
 
 Empty. ``event_empty`` is high when every buffer, input register, bypass
-register, output register and ejection queue entry is empty and every
-outstanding count is zero.
+register, output register and ejection queue entry is empty, every outstanding
+count is zero and no credit pulse is waiting in a credit register. It is
+registered, so it follows the stop's state by one cycle.
 
 MBIST. While ``mbist_active`` is high the macros take their addresses, data
 and enables from the ``mbist_`` inputs, arriving flits are dropped, and the
@@ -220,7 +230,10 @@ written or expected in bit ``b`` (0 to 63) of every macro is
 background ``k`` (1 to 6) is ``(b >> (k-1)) & 1``, stripes of ``2^(k-1)``
 bits. A read compares each macro's word with that data and sets the macro's
 sticky fail flag on a mismatch. ``mbist_clear`` clears all six flags. The
-flags keep their value after MBIST and in functional mode.
+flags keep their value after MBIST and in functional mode. The stop registers
+the ``mbist_`` inputs once, so a flag is set three edges after the edge at
+which ``mbist_read`` was registered at the port, and the ready outputs follow
+``mbist_active`` one cycle late. Background 7 is not used.
 
 Row ports
 ---------
@@ -283,9 +296,10 @@ stop, so the row adds one cycle at each end to every lane and credit lane.
 APB registers
 -------------
 
-APB3, 32-bit data, 12-bit byte address, word aligned. An access to an
-unmapped address completes with ``apb_pslverr`` high, reads 0 and changes
-nothing. A write to a read-only register is ignored without error.
+APB3, 32-bit data, 12-bit byte address, word aligned. Every access takes
+at least one wait state. An access to an unmapped address, or with
+``apb_paddr[1:0]`` not zero, completes with ``apb_pslverr`` high, reads 0 and
+changes nothing. A write to a read-only register is ignored without error.
 
 ======== ================ ==== ===================================== =========
 address  name             type fields                                reset
@@ -345,7 +359,9 @@ BYPASS      1111   1 bit        bypass; every other code acts as BYPASS
 
 The TAP's status copy reads done 0 from the Update-DR that starts a run
 until that run has finished, and then that run's flags, also when TCK was
-stopped during the run.
+stopped during the run. While a start is not yet acknowledged by the clk
+side, a further MBIST_START Update-DR is ignored. After a clk reset the copy
+reads done 0 until the next run ends. A TAP reset leaves the copy as it was.
 
 MBIST
 -----
@@ -360,9 +376,14 @@ the background and 1 its inverse. A run therefore takes 7 x 640 = 4,480
 operations. MBIST leaves the pointers and outstanding counts as they were, so
 traffic resumes when software sets ring_enable again, without a reset.
 
-Software drains the fabric before MBIST: it clears inject_enable in every row,
-waits until STATUS.stop_empty is all ones in every row, then clears
-ring_enable and starts MBIST through the TAP.
+Software drains the fabric before MBIST. It clears inject_enable in every row
+and waits until the fabric is empty, then clears ring_enable in every row and
+starts MBIST through the TAP. The fabric is empty when, after a snapshot in
+every row, the sum of all rows' EJECT_COUNT registers equals the sum of all
+INJECT_COUNT registers of a second snapshot taken after the first. Note that
+reading STATUS.stop_empty row by row is not enough, because a flit can move
+from a row not yet read into a row already read. A start stays pending, with
+``busy`` high, until its conditions hold.
 
 Resets
 ------

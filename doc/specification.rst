@@ -320,16 +320,24 @@ A row whose ring enable is clear cannot drain, because its stops drop
 first, as "Interfaces of the ring row" states in section MBIST:
 
 1. clear CTRL.inject_enable in every row,
-2. wait until STATUS.stop_empty reads all ones in every row,
-3. clear CTRL.ring_enable,
-4. start MBIST through the TAP.
+2. write COUNT_CTRL.snapshot in every row and add up all EJECT_COUNT
+   registers,
+3. write COUNT_CTRL.snapshot in every row again and add up all INJECT_COUNT
+   registers, repeating from step 2 until the two sums are equal,
+4. clear CTRL.ring_enable,
+5. start MBIST through the TAP.
 
-Note that the rows are read one after another, so a flit that crosses from an
-unread row into a row already read can escape step 2. It then stops in a row
-whose ring enable is clear, and that row's MBIST waits with busy high. Nothing
-is lost, and the pending start stays armed. Software that sees busy for more
-than 10 us sets ring_enable in every row, waits for empty again and clears
-it, and the run then starts.
+The sums work because every injected flit is ejected exactly once and the
+counts only grow. With ejections counted before injections, equal sums mean
+that nothing was injected between the two snapshots and that every flit
+injected before them had already left. We first drained by reading
+STATUS.stop_empty row by row, but the rows are read one after another, so a
+flit that crosses from an unread row into a row already read escapes that
+check. It then stops in a row whose ring enable is clear, and that row's
+MBIST waits with busy high. The link model shows both the failure and the
+fix. Nothing is lost in that case, and the pending start stays armed:
+software that sees busy for more than 10 us sets ring_enable in every row,
+drains again and clears it, and the run then starts.
 
 Status copies
 ~~~~~~~~~~~~~
