@@ -12,3 +12,6 @@ TIMING = laypnr -no_splash -threads 1 -exit
 
 # equivalence: reference from the RTL, job file and proof, in one hook
 EQUIVALENCE = tools/equivalence.sh
+
+# GDS merge: KLayout's Python module
+GDS_MERGE = $(PYTHON_EXE)
