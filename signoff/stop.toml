@@ -26,7 +26,7 @@ sdc = ["constraints/stop/capture.sdc"]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["models/fakeregfile_64x64.sv"]
+model = ["models/sram_fault.sv", "models/fakeregfile_64x64.sv"]
 
 # Port budgets, derived with the constraints: half of the period plus
 # channel wire and partition skew on ring lanes, half of half a period on the scan
@@ -112,3 +112,8 @@ reason = "the scan chains are stitched after global placement; the RTL ties the 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan segment ends in a lockup latch that opens on the falling edge"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the row's scan mode reaches every partition, but the stop has no asynchronous reset, clock mux or test point for it to hold"

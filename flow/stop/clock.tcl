@@ -1,0 +1,64 @@
+# Stop clock tree, then setup and hold repair at the slow and fast corners
+
+source flow/common/save.tcl
+source flow/common/report_cells.tcl
+source flow/stop/report_stage.tcl
+source flow/stop/setup.tcl
+source flow/stop/corners.tcl
+
+read_db $::env(STAGE_DIR)/place_detail.odb
+read_sdc $::env(LAYOUT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# tree
+# LVT buffers and leaves of 40 flops keep the insertion near 165 ps at the slow
+# corner, against about 235 ps with the default RVT cells and smaller leaves.
+# The macros' rclk and wclk sit behind the sram wrapper's clock gates, which stay
+# on clk: the builder sizes each gate, buffers behind it where the macro pin needs
+# it, and balances the branch with the flops. Taken off the tree and hung on a leaf
+# afterwards, the RTL's ICGx1 drove the 25 fF macro pin alone and reached it about
+# 220 ps after the flops.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -max_skew 20 -sink_clustering_size 40 -buf_list $clock_buffers
+
+# constraints again, with port budgets on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+proc report_tree {} {
+    report_clock_latency
+    report_clock_skew
+    report_clock_skew -hold
+    foreach scene [sta::scenes] {
+        puts [format "Clock: mean register arrival at %s %.1f ps" [$scene name] [mean_clock_arrival clk [$scene name]]]
+    }
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ni {rclk wclk}} continue
+        foreach scene [sta::scenes] { report_arrival -scene [$scene name] -digits 1 $pin }
+    }
+}
+puts "Clock tree as built"
+report_tree
+report_stage tree
+
+# repair
+# Hold is repaired with scan_en free, so shift paths get their padding too.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_connect
+
+save_stage cts
+
+estimate_parasitics -placement
+report_design_area
+report_cells cts
+puts "Clock tree after repair"
+report_tree
+report_stage repaired
