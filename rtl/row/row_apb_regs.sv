@@ -185,7 +185,7 @@ module row_apb_regs (
       read_data[15:0] = mbist_flags[47:32];
     end
     if (is_count_ctrl) begin
-      read_data[1] = snapshot_pending;
+      read_data[0] = snapshot_pending;
     end
     if (is_count && counts_shown_q) begin
       read_data = snapshot[word[3:0]];
