@@ -30,21 +30,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false},
-    {"port": "tap_trst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
-  "spec": null,
-  "model": null,
-  "macros": ["fakeregfile_64x64", "ring_stop"],
+  "bench": {
+    "top": "ring_row_tb",
+    "files": [
+      "tb/ring_model.sv",
+      "tb/ring_traffic.sv",
+      "tb/ring_apb_master.sv",
+      "tb/ring_tap_master.sv",
+      "tb/ring_row_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=resets",
+      "+test=apb",
+      "+test=tap",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=review"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ring_model.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "ring_stop"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/row/row.mk", "sdc": ["constraints/row/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/row/row.mk",
+    "sdc": [
+      "constraints/row/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
