@@ -15,3 +15,13 @@ EQUIVALENCE = tools/equivalence.sh
 
 # GDS merge: KLayout's Python module
 GDS_MERGE = $(PYTHON_EXE)
+
+# ---------------------------------------------------------------------------
+# simulation: compiled and run in four states at once, exit 1 on $error
+SIM_THREADS = 2
+SIMULATE = poppy sim --threads $(SIM_THREADS)
+SIMULATE_FILES = -f
+SIMULATE_TOP = --top
+SIMULATE_SEED = --seed
+# netlists run from X with the kit's cell models and no specify blocks
+SIMULATE_NETLIST = -nospecify
