@@ -1,0 +1,44 @@
+# Row targets that sign-off does not judge
+
+TARGETS_BUILD := $(BUILD)/targets
+TARGETS_SCRIPT := python3 scripts/targets.py
+TARGETS_SELFTEST := $(TARGETS_BUILD)/selftest
+
+.PHONY: targets targets-selftest
+
+targets:
+	@mkdir -p $(TARGETS_BUILD)
+	$(TARGETS_SCRIPT) | tee $(TARGETS_BUILD)/targets.rpt
+
+# Each broken copy must fail on its own line for its own reason, and the
+# unbroken input must pass the same group, so that the failure is the break's.
+targets-selftest:
+	rm -rf $(TARGETS_SELFTEST)
+	mkdir -p $(TARGETS_SELFTEST)
+
+	$(TARGETS_SCRIPT) --write-broken wide-channel $(TARGETS_SELFTEST)/row_wide_channel.def
+	$(TARGETS_SCRIPT) --only channels > $(TARGETS_SELFTEST)/channels_good.txt
+	! $(TARGETS_SCRIPT) --only channels --input row_def=$(TARGETS_SELFTEST)/row_wide_channel.def \
+	    > $(TARGETS_SELFTEST)/channels_broken.txt
+	grep -E '^channels between stops .*u_stop_2 to u_stop_3 is 12\.000 um.* FAIL$$' \
+	    $(TARGETS_SELFTEST)/channels_broken.txt
+
+	$(TARGETS_SCRIPT) --write-broken all-slvt $(TARGETS_SELFTEST)/stop_all_slvt.def
+	$(TARGETS_SCRIPT) --only slvt > $(TARGETS_SELFTEST)/slvt_good.txt
+	! $(TARGETS_SCRIPT) --only slvt --input stop_def=$(TARGETS_SELFTEST)/stop_all_slvt.def \
+	    > $(TARGETS_SELFTEST)/slvt_broken.txt
+	grep -E "^SLVT share of the row's cells .* FAIL$$" $(TARGETS_SELFTEST)/slvt_broken.txt
+
+	$(TARGETS_SCRIPT) --write-broken chains-without-counts $(TARGETS_SELFTEST)/row_chains_no_counts.txt
+	$(TARGETS_SCRIPT) --only chains > $(TARGETS_SELFTEST)/chains_good.txt
+	! $(TARGETS_SCRIPT) --only chains --input row_chains=$(TARGETS_SELFTEST)/row_chains_no_counts.txt \
+	    > $(TARGETS_SELFTEST)/chains_broken.txt
+	grep -E '^row scan chains .*chain 0: u_stop_0 has no flop count.* FAIL$$' \
+	    $(TARGETS_SELFTEST)/chains_broken.txt
+
+	$(TARGETS_SCRIPT) --write-broken chains-without-pclk-lockups $(TARGETS_SELFTEST)/row_chains_no_lockups.txt
+	! $(TARGETS_SCRIPT) --only chains --input row_chains=$(TARGETS_SELFTEST)/row_chains_no_lockups.txt \
+	    > $(TARGETS_SELFTEST)/lockups_broken.txt
+	grep -E '^row scan lockup latches .*16 missing, first chain 0: .* \(pclk\) to .* \(tck\) without a lockup latch.* FAIL$$' \
+	    $(TARGETS_SELFTEST)/lockups_broken.txt
+	@echo "TARGETS SELFTEST PASS"

@@ -1,0 +1,872 @@
+#!/usr/bin/env python3
+# Targets of the row that sign-off does not judge, from the flow's and sign-off's outputs
+
+import argparse
+import json
+import os
+import re
+import sys
+
+# Inputs
+INPUTS = {
+    "stop_def": "build/stop/final.def",
+    "stop_lef": "build/stop/views/ring_stop.lef",
+    "stop_netlist": "build/stop/final.v",
+    "stop_synth": "build/stop/synth.v",
+    "stop_floorplan": "build/stop/reports/check_floorplan.rpt",
+    "stop_clock": "build/stop/reports/modes_final_func.rpt",
+    "stop_chains": "signoff/stop.scan_chains.txt",
+    "stop_signoff": "build/signoff/stop-full/report.json",
+    "stop_power_mbist": "build/signoff/targets-ir-stop-mbist/report.json",
+    "row_def": "build/row/final.def",
+    "row_netlist": "build/row/final.v",
+    "row_synth": "build/row/synth/ring_row.v",
+    "row_clock": "build/row/reports/clock_final.txt",
+    "row_chains": "signoff/row.scan_chains.txt",
+    "row_signoff": "build/signoff/row-full/report.json",
+    "row_power_mbist": "build/signoff/targets-ir-row-mbist/report.json",
+}
+
+# Limits
+SLVT_SHARE_PCT = 35.0
+UTILISATION_PLANNED_PCT = 46.0
+
+# The core is sized for 15% growth of the synthesized cell area, so the worst
+# growth of 24% ends below 0.46 x 1.24 / 1.15 = 49.6%. Above 50% the outline
+# has to be fitted again.
+UTILISATION_MAX_PCT = 50.0
+CHANNEL_MAX_UM = 10.0
+END_COLUMN_UM = 12.0
+STRIP_MIN_UM = 16.0
+STRIP_MAX_UM = 17.3
+PLACEMENT_GRID_UM = 0.1
+CHAINS = 16
+CHAIN_SPREAD_PCT = 1.0
+
+# Sign-off gives one drop for each run, that of its worst rail, so the sum of
+# both levels bounds each rail.
+IR_LIMIT_PCT = 3.0
+IR_MARGIN = 1.25
+IR_STOP_SHARE_PCT = 0.4
+IR_ROW_SHARE_PCT = 2.0
+WINDOW_TOLERANCE = 0.02
+STOP_CELLS_ESTIMATE = 22000
+STOP_CELLS_CEILING = 44000
+TOP_CELLS_ESTIMATE = 12000
+TOP_CELLS_CEILING = 24000
+
+# The insertion target is "about 150 ps", read here as within 10%.
+STOP_INSERTION_PS = 150.0
+STOP_INSERTION_TOLERANCE_PS = 15.0
+STOP_SKEW_PS = 30.0
+PORT_SKEW_PS = 20.0
+
+STOPS = [f"u_stop_{index}" for index in range(8)]
+CLOCK_PORTS = ("clk", "pclk", "tck")
+MACROS = ("ring_stop", "fakeregfile_64x64")
+PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+RING_PORT = re.compile(r"^ring_(west|east)_")
+TILE_PORT = re.compile(r"^tile_")
+SOUTH_PORT = re.compile(r"^(apb_|tap_|scan_|clk$|pclk$|tck$|rst_n$)")
+STOP_LANE_PIN = re.compile(r"^(west|east)_(local|express)_")
+
+
+class Missing(Exception):
+    pass
+
+
+rows = []
+
+
+def record(target, limit, measured, source, passed):
+    status = {True: "PASS", False: "FAIL", None: "INFO"}[passed]
+    rows.append((target, limit, measured, source, status))
+
+
+def fail(target, limit, reason, source):
+    record(target, limit, reason, source, False)
+
+
+def path_of(name):
+    path = INPUTS[name]
+    if not os.path.isfile(path):
+        raise Missing(f"{path} is missing")
+    return path
+
+
+def read_text(name):
+    with open(path_of(name), errors="replace") as handle:
+        return handle.read()
+
+
+def read_report(name):
+    try:
+        return json.loads(read_text(name))
+    except json.JSONDecodeError as error:
+        raise Missing(f"{INPUTS[name]} is not JSON ({error})")
+
+
+FIGURE_CHECKS = {"power_mw": "power", "workload_ns": "power", "ir_drop_pct": "ir", "utilisation_pct": "placement",
+                 "clock_latency_ns": "clocks", "clock_skew_ns": "clocks", "port_skew_ns": "clocks"}
+
+
+def figure(report, name, key):
+    value = report.get("figures", {}).get(key)
+    if not isinstance(value, (int, float)):
+        check = "bench" if key.startswith("bench_") else FIGURE_CHECKS.get(key)
+        status = report.get("checks", {}).get(check, {}).get("status", "not run")
+        raise Missing(f"{INPUTS[name]} has no figure {key} (its {check} check: {status})")
+    return float(value)
+
+
+# DEF reading
+
+def def_sections(name, wanted):
+    sections = {section: [] for section in wanted}
+    units = None
+    die = None
+    current = None
+    statement = ""
+    with open(path_of(name), errors="replace") as handle:
+        for line in handle:
+            stripped = line.strip()
+            if current is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped)
+                if match:
+                    units = int(match.group(1))
+                match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", stripped)
+                if match:
+                    die = tuple(int(value) for value in match.groups())
+                word = stripped.split(" ", 1)[0]
+                if word in wanted and len(stripped.split()) >= 2:
+                    current = word
+                continue
+            if stripped.startswith(f"END {current}"):
+                current = None
+                continue
+            statement += " " + stripped
+            if stripped.endswith(";"):
+                sections[current].append(statement.strip())
+                statement = ""
+    if units is None or die is None:
+        raise Missing(f"{INPUTS[name]} has no UNITS or DIEAREA line")
+    for section in wanted:
+        if not sections[section]:
+            raise Missing(f"{INPUTS[name]} has no {section} section")
+    return units, die, sections
+
+
+def def_components(statements, source):
+    components = {}
+    for statement in statements:
+        match = re.match(r"- (\S+) (\S+)(.*);$", statement)
+        if not match:
+            raise Missing(f"{source}: unparsed component: {statement[:80]}")
+        instance, master, rest = match.groups()
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
+        components[instance] = (master, place.groups() if place else None)
+    return components
+
+
+def def_pins(statements, source):
+    pins = {}
+    for statement in statements:
+        match = re.match(r"- (\S+) ", statement)
+        if not match:
+            raise Missing(f"{source}: unparsed pin: {statement[:80]}")
+        if "+ SPECIAL" in statement or "USE POWER" in statement or "USE GROUND" in statement:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        if not place:
+            raise Missing(f"{source}: pin {match.group(1)} has no placement")
+        pins[match.group(1)] = (int(place.group(1)), int(place.group(2)))
+    return pins
+
+
+# LEF reading
+
+def stop_lef():
+    text = read_text("stop_lef")
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    if not size:
+        raise Missing(f"{INPUTS['stop_lef']} has no SIZE line")
+    heights = {}
+    for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", match.group(2))
+        if rect:
+            heights[match.group(1)] = (float(rect.group(2)) + float(rect.group(4))) / 2
+    return float(size.group(1)), float(size.group(2)), heights
+
+
+# Netlist reading
+
+def netlist_instances(name):
+    text = read_text(name)
+    instances = {}
+    for statement in text.split(";"):
+        statement = statement.strip()
+        match = re.match(r"(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", statement, re.S)
+        if not match or match.group(1) in ("module", "input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        master, instance, body = match.groups()
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(([^()]*)\)", body):
+            pins[pin.group(1)] = pin.group(2).strip().lstrip("\\").strip()
+        instances[instance.lstrip("\\")] = (master, pins)
+    if not instances:
+        raise Missing(f"{INPUTS[name]} holds no cell instances")
+    return instances
+
+
+def cell_count(name, top):
+    text = read_text(name)
+    body = re.search(rf"^module {top}\b.*?^endmodule", text, re.M | re.S)
+    if not body:
+        raise Missing(f"{INPUTS[name]} has no module {top}")
+    count = 0
+    for statement in body.group(0).split(";"):
+        match = re.match(r"\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement)
+        if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign", "reg") \
+                and match.group(1) not in MACROS:
+            count += 1
+    return count
+
+
+OUTPUT_PINS = ("Y", "Q", "QN", "GCLK", "CON", "SN")
+
+
+def clock_tracer(instances):
+    drivers = {}
+    for instance, (master, pins) in instances.items():
+        for pin in OUTPUT_PINS:
+            if pin in pins:
+                drivers[pins[pin]] = (master, pins)
+
+    def trace(instance):
+        master, pins = instances[instance]
+        net = pins.get("CLK")
+        for _ in range(200):
+            if net is None:
+                return None
+            if net in CLOCK_PORTS:
+                return net
+            if net not in drivers:
+                return None
+            master, pins = drivers[net]
+            if master.startswith("ICG"):
+                net = pins.get("CLK")
+            elif re.match(r"(BUF|INV|HB|CKINV)", master):
+                net = pins.get("A")
+            else:
+                return None
+        return None
+
+    return trace
+
+
+# Scan chain files
+
+def read_chains(name):
+    chains = {}
+    for number, line in enumerate(read_text(name).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) not in (3, 4) or not fields[0].isdigit() or not fields[1].isdigit():
+            raise Missing(f"{INPUTS[name]} line {number} is not 'chain position instance [flops]': {line[:60]}")
+        flops = int(fields[3]) if len(fields) == 4 else None
+        chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2].replace("\\", ""), flops))
+    if not chains:
+        raise Missing(f"{INPUTS[name]} lists no chains")
+    for chain in chains.values():
+        chain.sort()
+        if [position for position, _, _ in chain] != list(range(len(chain))):
+            raise Missing(f"{INPUTS[name]} has a gap in the positions of a chain")
+    return {chain: [(element, flops) for _, element, flops in entries] for chain, entries in chains.items()}
+
+
+def is_latch(master):
+    return master.startswith(("DLL", "DHL"))
+
+
+# Targets
+
+def check_slvt():
+    target = "SLVT share of the row's cells"
+    limit = f"<= {SLVT_SHARE_PCT:.0f}%"
+    source = f"{INPUTS['stop_def']}, {INPUTS['row_def']}"
+    counts = {}
+    for level, name in (("stop", "stop_def"), ("top", "row_def")):
+        try:
+            _, _, sections = def_sections(name, ("COMPONENTS",))
+            components = def_components(sections["COMPONENTS"], INPUTS[name])
+        except Missing as error:
+            fail(f"SLVT share, {level}", limit, str(error), INPUTS[name])
+            counts[level] = None
+            continue
+        total = slvt = 0
+        for master, _ in components.values():
+            if master in MACROS or PHYSICAL_ONLY.match(master):
+                continue
+            if "_ASAP7_75t_" not in master:
+                fail(f"SLVT share, {level}", limit, f"cell {master} is not an ASAP7 standard cell", INPUTS[name])
+                counts[level] = None
+                break
+            total += 1
+            slvt += master.endswith("_ASAP7_75t_SL")
+        else:
+            counts[level] = (slvt, total)
+            record(f"SLVT share, {level}", "report", f"{slvt} of {total} cells, {100 * slvt / total:.1f}%",
+                   INPUTS[name], None)
+    if None in counts.values():
+        fail(target, limit, "a level could not be counted", source)
+        return
+    if counts["stop"] == (0, 0) or counts["top"][1] == 0:
+        fail(target, limit, "no logic cells found", source)
+        return
+    slvt = 8 * counts["stop"][0] + counts["top"][0]
+    total = 8 * counts["stop"][1] + counts["top"][1]
+    share = 100 * slvt / total
+    record(target, limit, f"{slvt} of {total} cells (8 stops and top), {share:.1f}%", source,
+           share <= SLVT_SHARE_PCT)
+
+
+def check_utilisation():
+    target = "utilization of the routed stop"
+    limit = f"<= {UTILISATION_MAX_PCT:.0f}% (planned {UTILISATION_PLANNED_PCT:.0f}%)"
+    try:
+        value = figure(read_report("stop_signoff"), "stop_signoff", "utilisation_pct")
+    except Missing as error:
+        fail(target, limit, str(error), INPUTS["stop_signoff"])
+        return
+    record(target, limit, f"{value:.1f}%", INPUTS["stop_signoff"], value <= UTILISATION_MAX_PCT)
+
+
+def row_floorplan():
+    units, die, sections = def_sections("row_def", ("COMPONENTS", "PINS"))
+    components = def_components(sections["COMPONENTS"], INPUTS["row_def"])
+    pins = def_pins(sections["PINS"], INPUTS["row_def"])
+    return units, die, components, pins
+
+
+def stop_boxes(units, components, width, height):
+    boxes = {}
+    for stop in STOPS:
+        if stop not in components or components[stop][1] is None:
+            raise Missing(f"{INPUTS['row_def']} does not place {stop}")
+        master, (x, y, orient) = components[stop]
+        if master != "ring_stop":
+            raise Missing(f"{stop} in {INPUTS['row_def']} is a {master}")
+        across, up = (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+        boxes[stop] = (int(x) / units, int(y) / units, int(x) / units + across, int(y) / units + up)
+    return boxes
+
+
+def check_channels(floorplan, lef):
+    source = f"{INPUTS['row_def']}, {INPUTS['stop_lef']}"
+    try:
+        units, die, components, _ = floorplan()
+        width, height, _ = lef()
+        boxes = stop_boxes(units, components, width, height)
+    except Missing as error:
+        for target in ("channels between stops", "end columns", "south strip"):
+            fail(target, "", str(error), source)
+        return
+    die_um = [value / units for value in die]
+    ordered = sorted(boxes.items(), key=lambda item: item[1][0])
+    if [stop for stop, _ in ordered] != STOPS:
+        fail("channels between stops", f"<= {CHANNEL_MAX_UM:.0f} um",
+             "stops are not in order west to east: " + " ".join(stop for stop, _ in ordered), source)
+    else:
+        widths = []
+        worst = None
+        for (west, west_box), (east, east_box) in zip(ordered, ordered[1:]):
+            channel = east_box[0] - west_box[2]
+            widths.append(channel)
+            if channel < 0 or channel > CHANNEL_MAX_UM:
+                worst = worst or f"{west} to {east} is {channel:.3f} um"
+        measured = "seven channels " + " ".join(f"{channel:.3f}" for channel in widths) + " um"
+        if worst:
+            measured += f"; {worst}"
+        record("channels between stops", f"<= {CHANNEL_MAX_UM:.0f} um", measured, source, worst is None)
+    west = boxes[STOPS[0]][0] - die_um[0]
+    east = die_um[2] - boxes[STOPS[-1]][2]
+    columns_ok = all(abs(column - END_COLUMN_UM) <= PLACEMENT_GRID_UM for column in (west, east))
+    record("end columns", f"{END_COLUMN_UM:.0f} um each", f"west {west:.3f} um, east {east:.3f} um", source,
+           columns_ok)
+    bottoms = {box[1] for box in boxes.values()}
+    strip = min(bottoms) - die_um[1]
+    strip_ok = len(bottoms) == 1 and STRIP_MIN_UM <= strip <= STRIP_MAX_UM
+    measured = f"{strip:.3f} um" + ("" if len(bottoms) == 1 else ", stops not on one line")
+    record("south strip", f"{STRIP_MIN_UM:.0f} to {STRIP_MAX_UM} um", measured, source, strip_ok)
+
+
+def check_pins(floorplan, lef):
+    target = "stop pin sides and order"
+    report = INPUTS["stop_floorplan"]
+    try:
+        lines = read_text("stop_floorplan").splitlines()
+        verdicts = [line for line in lines if line.startswith(("PASS", "FAIL"))]
+        if not verdicts:
+            raise Missing(f"{report} has no PASS or FAIL line")
+        failed = [line for line in verdicts if line.startswith("FAIL")]
+        passed = not failed and verdicts[-1].startswith("PASS floorplan")
+        record(target, "floorplan check passed", (failed or verdicts)[-1][:70], report, passed)
+    except Missing as error:
+        fail(target, "floorplan check passed", str(error), report)
+
+    target = "row port sides"
+    source = f"{INPUTS['row_def']}, {INPUTS['stop_lef']}"
+    try:
+        units, die, components, pins = floorplan()
+        width, height, heights = lef()
+        boxes = stop_boxes(units, components, width, height)
+    except Missing as error:
+        fail(target, "", str(error), source)
+        return
+    tolerance = PLACEMENT_GRID_UM * units
+    wrong = []
+    counts = {"ring": 0, "tile": 0, "south": 0}
+    misplaced = []
+    for pin, (x, y) in sorted(pins.items()):
+        side = ("west" if abs(x - die[0]) <= tolerance else "east" if abs(x - die[2]) <= tolerance
+                else "south" if abs(y - die[1]) <= tolerance else "north" if abs(y - die[3]) <= tolerance
+                else "inside")
+        ring = RING_PORT.match(pin)
+        if ring:
+            counts["ring"] += 1
+            if side != ring.group(1):
+                wrong.append(f"{pin} on {side}")
+                continue
+            stop = STOPS[0] if side == "west" else STOPS[-1]
+            stop_pin = pin[len("ring_"):]
+            if stop_pin not in heights:
+                wrong.append(f"{pin} has no stop pin {stop_pin}")
+                continue
+            expected = boxes[stop][1] + heights[stop_pin]
+            if abs(y / units - expected) > 0.001:
+                misplaced.append(f"{pin} at y {y / units:.3f}, stop pin at {expected:.3f}")
+        elif TILE_PORT.match(pin):
+            counts["tile"] += 1
+            if side != "north":
+                wrong.append(f"{pin} on {side}")
+            elif not any(box[0] <= x / units <= box[2] for box in boxes.values()):
+                misplaced.append(f"{pin} at x {x / units:.3f} is above no stop")
+        elif SOUTH_PORT.match(pin):
+            counts["south"] += 1
+            if side != "south":
+                wrong.append(f"{pin} on {side}")
+        else:
+            wrong.append(f"{pin} belongs to no side")
+    if not all(counts.values()):
+        wrong.append("no " + " or ".join(group for group, count in counts.items() if not count) + " ports")
+    faults = wrong + misplaced
+    measured = (f"{counts['ring']} ring W/E, {counts['tile']} tile N, {counts['south']} S; "
+                + (f"{len(faults)} wrong, first {faults[0]}" if faults else "all on their sides"))
+    record(target, "ring W/E at stop pin heights, tile N, APB/TAP/scan/clocks S", measured, source, not faults)
+
+    lanes = [pin for pin in heights if STOP_LANE_PIN.match(pin)]
+    unpaired = []
+    for pin in lanes:
+        if pin.startswith("west_"):
+            partner = "east_" + pin[len("west_"):]
+            if partner not in heights or abs(heights[partner] - heights[pin]) > 0.001:
+                unpaired.append(pin)
+    record("stop lane pins west and east at equal heights", "every pair",
+           f"{len(lanes)} lane pins, {len(unpaired)} unpaired" + (f", first {unpaired[0]}" if unpaired else ""),
+           INPUTS["stop_lef"], bool(lanes) and not unpaired)
+
+
+def check_stop_chains():
+    target = "stop scan chains"
+    source = INPUTS["stop_chains"]
+    limit = f"{CHAINS} chains, within one flop, lockup at the end"
+    try:
+        chains = read_chains("stop_chains")
+        instances = netlist_instances("stop_netlist")
+    except Missing as error:
+        fail(target, limit, str(error), source)
+        return None
+    faults = []
+    lengths = {}
+    for chain, elements in sorted(chains.items()):
+        names = [element for element, _ in elements]
+        if names[0] != f"west_scan_in[{chain}]" or names[-1] != f"east_scan_out[{chain}]":
+            faults.append(f"chain {chain} does not run from west_scan_in[{chain}] to east_scan_out[{chain}]")
+        missing = [name for name in names[1:-1] if name not in instances]
+        if missing:
+            faults.append(f"chain {chain}: {missing[0]} is not in {INPUTS['stop_netlist']}")
+            continue
+        if len(names) < 3 or not is_latch(instances[names[-2]][0]):
+            faults.append(f"chain {chain} does not end in a lockup latch")
+        lengths[chain] = sum(not is_latch(instances[name][0]) for name in names[1:-1])
+    if sorted(chains) != list(range(CHAINS)):
+        faults.append(f"chains {sorted(chains)} are not 0 to {CHAINS - 1}")
+    if lengths and max(lengths.values()) - min(lengths.values()) > 1:
+        faults.append(f"lengths {min(lengths.values())} to {max(lengths.values())} differ by more than one flop")
+    measured = (f"{len(chains)} chains of {min(lengths.values())} to {max(lengths.values())} flops"
+                if lengths else "no chain measured")
+    if faults:
+        measured += f"; {faults[0]}"
+    record(target, limit, measured, f"{source}, {INPUTS['stop_netlist']}", not faults)
+    return lengths
+
+
+def check_row_chains(stop_lengths):
+    target = "row scan chains"
+    source = f"{INPUTS['row_chains']}, {INPUTS['row_netlist']}"
+    limit = f"{CHAINS} chains within {CHAIN_SPREAD_PCT:.0f}%, lockup at every crossing"
+    try:
+        chains = read_chains("row_chains")
+        instances = netlist_instances("row_netlist")
+    except Missing as error:
+        fail(target, limit, str(error), source)
+        fail("row scan lockup latches", "every partition and clock crossing", str(error), source)
+        return
+    trace = clock_tracer(instances)
+    faults = []
+    crossings = []
+    lengths = {}
+    unwalked = []
+    domains_seen = set()
+    for chain, elements in sorted(chains.items()):
+        names = [element for element, _ in elements]
+        if names[0] != f"scan_in[{chain}]" or names[-1] != f"scan_out[{chain}]":
+            faults.append(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
+        stops = [name for name in names if name in STOPS]
+        if stops != STOPS:
+            faults.append(f"chain {chain} passes the stops as {' '.join(stops) or 'none'}")
+        length = 0
+        previous = None
+        walked = len(faults)
+        for name, flops in elements[1:-1]:
+            if name in STOPS:
+                if flops is None:
+                    faults.append(f"chain {chain}: {name} has no flop count")
+                    break
+                if stop_lengths is not None and stop_lengths.get(chain) != flops:
+                    faults.append(f"chain {chain}: {name} counts {flops} flops, the stop's chain {chain} has "
+                                  f"{stop_lengths.get(chain)}")
+                if previous is not None and previous[0] != "stop" and not previous[2]:
+                    crossings.append(f"chain {chain}: {previous[1]} to {name} without a lockup latch")
+                length += flops
+                previous = ("stop", name, True)
+                continue
+            if name not in instances:
+                faults.append(f"chain {chain}: {name} is not in {INPUTS['row_netlist']}")
+                break
+            latch = is_latch(instances[name][0])
+            domain = trace(name)
+            if domain is None:
+                faults.append(f"chain {chain}: the clock of {name} does not trace to {'/'.join(CLOCK_PORTS)}")
+                break
+            domains_seen.add(domain)
+            if previous is not None and previous[0] != "stop":
+                if latch and not previous[2] and previous[0] != domain:
+                    crossings.append(f"chain {chain}: lockup {name} on {domain} ends a {previous[0]} segment")
+                if not latch and not previous[2] and previous[0] != domain:
+                    crossings.append(f"chain {chain}: {previous[1]} ({previous[0]}) to {name} ({domain}) "
+                                     "without a lockup latch")
+            if not latch:
+                length += 1
+            previous = (domain, name, latch)
+        else:
+            lengths[chain] = length
+        if len(faults) > walked and chain not in lengths:
+            unwalked.append(chain)
+    if sorted(chains) != list(range(CHAINS)):
+        faults.append(f"chains {sorted(chains)} are not 0 to {CHAINS - 1}")
+    if unwalked:
+        measured = f"chains {' '.join(str(chain) for chain in unwalked)} could not be followed"
+    elif lengths:
+        shortest = min(lengths.values())
+        longest = max(lengths.values())
+        spread = 100 * (longest - shortest) / shortest if shortest else float("inf")
+        if spread > CHAIN_SPREAD_PCT:
+            faults.append(f"spread {spread:.2f}% over {CHAIN_SPREAD_PCT:.0f}%")
+        measured = f"{len(chains)} chains of {shortest} to {longest} flops, spread {spread:.2f}%"
+    else:
+        measured = "no chain measured"
+    if faults:
+        measured += f"; {faults[0]}"
+    record(target, limit, measured, source, not faults)
+    if unwalked:
+        measured = "not judged, the chains could not be followed"
+    else:
+        measured = (f"clocks {', '.join(sorted(domains_seen))}; " +
+                    (f"{len(crossings)} missing, first {crossings[0]}" if crossings else "a lockup at every crossing"))
+    record("row scan lockup latches", "every partition and clock crossing", measured, source,
+           not crossings and not unwalked)
+
+
+def power_run(level, name, window, whole):
+    report = whole if name is None else read_report(name)
+    label = INPUTS[f"{level}_signoff"] if name is None else INPUTS[name]
+    power = figure(report, name or f"{level}_signoff", "power_mw")
+    length = figure(report, name or f"{level}_signoff", "workload_ns")
+    start = figure(whole, f"{level}_signoff", f"bench_{window}_start_ns")
+    end = figure(whole, f"{level}_signoff", f"bench_{window}_end_ns")
+    if abs(length - (end - start)) > WINDOW_TOLERANCE * (end - start):
+        raise Missing(f"{label} has a power window of {length:.0f} ns, not the bench's {window} window of "
+                      f"{end - start:.0f} ns ({start:.0f} to {end:.0f} ns)")
+    drop = report.get("figures", {}).get("ir_drop_pct")
+    return power, drop if isinstance(drop, (int, float)) else None
+
+
+def check_ir():
+    limit = f"{IR_LIMIT_PCT:.0f}% at {IR_MARGIN} x the larger"
+    levels = {}
+    for level, share in (("stop", IR_STOP_SHARE_PCT), ("row", IR_ROW_SHARE_PCT)):
+        source = f"{INPUTS[level + '_signoff']}, {INPUTS[level + '_power_mbist']}"
+        try:
+            whole = read_report(f"{level}_signoff")
+            uniform = power_run(level, None, "uniform_traffic", whole)
+            mbist = power_run(level, f"{level}_power_mbist", "mbist", whole)
+            if uniform[1] is None:
+                raise Missing(f"{INPUTS[level + '_signoff']} has no figure ir_drop_pct")
+        except Missing as error:
+            fail(f"IR drop, {level}", f"share {share}% at the workload", str(error), source)
+            continue
+        drops = {"uniform traffic": uniform[1],
+                 "MBIST": mbist[1] if mbist[1] is not None else uniform[1] * mbist[0] / uniform[0]}
+        powers = {"uniform traffic": uniform[0], "MBIST": mbist[0]}
+        larger = max(powers, key=powers.get)
+        levels[level] = drops
+        record(f"IR drop, {level}", f"share {share}% at the workload",
+               f"uniform {powers['uniform traffic']:.1f} mW {drops['uniform traffic']:.2f}%, "
+               f"MBIST {powers['MBIST']:.1f} mW {drops['MBIST']:.2f}%, larger {larger}", source, None)
+    if len(levels) < 2:
+        fail("IR drop, both levels", limit, "a level has no drop at both workloads",
+             f"{INPUTS['stop_signoff']}, {INPUTS['row_signoff']}")
+        return
+    totals = {workload: levels["stop"][workload] + levels["row"][workload] for workload in levels["stop"]}
+    larger = max(totals, key=totals.get)
+    scaled = IR_MARGIN * totals[larger]
+    record("IR drop, both levels", limit,
+           f"{larger} {totals[larger]:.2f}% x {IR_MARGIN} = {scaled:.2f}% (worst rail each level)",
+           f"{INPUTS['stop_signoff']}, {INPUTS['row_signoff']}", scaled <= IR_LIMIT_PCT)
+
+
+def check_cells():
+    for level, name, top, estimate, ceiling in (
+            ("stop", "stop_synth", "ring_stop", STOP_CELLS_ESTIMATE, STOP_CELLS_CEILING),
+            ("top logic", "row_synth", "ring_row", TOP_CELLS_ESTIMATE, TOP_CELLS_CEILING)):
+        target = f"synthesized cells, {level}"
+        limit = f"<= {ceiling:,} (estimate {estimate:,})"
+        try:
+            count = cell_count(name, top)
+        except Missing as error:
+            fail(target, limit, str(error), INPUTS[name])
+            continue
+        record(target, limit, f"{count:,}, {count / estimate:.2f} of the estimate", INPUTS[name], count <= ceiling)
+
+
+def check_clocks():
+    source = INPUTS["stop_signoff"]
+    try:
+        report = read_report("stop_signoff")
+        latency = 1000 * figure(report, "stop_signoff", "clock_latency_ns")
+        skew = 1000 * figure(report, "stop_signoff", "clock_skew_ns")
+        port_skew = 1000 * figure(report, "stop_signoff", "port_skew_ns")
+        low = STOP_INSERTION_PS - STOP_INSERTION_TOLERANCE_PS
+        high = STOP_INSERTION_PS + STOP_INSERTION_TOLERANCE_PS
+        record("stop insertion delay, sign-off", f"{low:.0f} to {high:.0f} ps", f"{latency:.1f} ps", source,
+               low <= latency <= high)
+        record("stop clock skew, sign-off", f"<= {STOP_SKEW_PS:.0f} ps", f"{skew:.1f} ps", source,
+               skew <= STOP_SKEW_PS)
+        record("stop port register skew, sign-off", f"<= {PORT_SKEW_PS:.0f} ps", f"{port_skew:.1f} ps", source,
+               port_skew <= PORT_SKEW_PS)
+    except Missing as error:
+        fail("stop clock, sign-off", "insertion, skew, port skew", str(error), source)
+
+    source = INPUTS["stop_clock"]
+    try:
+        text = read_text("stop_clock")
+        match = re.search(r"^Clock clk slow: (\d+) registers from ([\d.]+) to ([\d.]+) ps, mean ([\d.]+) ps, "
+                          r"spread ([\d.]+) ps", text, re.M)
+        if not match:
+            raise Missing(f"{source} has no 'Clock clk slow' line")
+        registers, _, _, mean, spread = match.groups()
+        low = STOP_INSERTION_PS - STOP_INSERTION_TOLERANCE_PS
+        high = STOP_INSERTION_PS + STOP_INSERTION_TOLERANCE_PS
+        passed = low <= float(mean) <= high and float(spread) <= STOP_SKEW_PS
+        record("stop clock tree, flow", f"mean {low:.0f} to {high:.0f} ps, spread <= {STOP_SKEW_PS:.0f} ps",
+               f"{registers} registers, mean {mean} ps, spread {spread} ps", source, passed)
+    except Missing as error:
+        fail("stop clock tree, flow", "", str(error), source)
+
+    source = INPUTS["row_clock"]
+    try:
+        text = read_text("row_clock")
+        for corner in ("slow", "fast"):
+            arrivals = {}
+            for match in re.finditer(rf"^Clock final {corner}: (u_stop_\d) pin ([\d.]+) ps", text, re.M):
+                arrivals[match.group(1)] = float(match.group(2))
+            if sorted(arrivals) != STOPS:
+                raise Missing(f"{source} has {corner} pin arrivals for {len(arrivals)} of 8 stops")
+            spread = max(arrivals.values()) - min(arrivals.values())
+            record(f"stop clock pins in the row, {corner}", f"within {PORT_SKEW_PS:.0f} ps",
+                   f"{min(arrivals.values()):.1f} to {max(arrivals.values()):.1f} ps, spread {spread:.1f} ps",
+                   source, spread <= PORT_SKEW_PS)
+        match = re.search(r"^Clock final slow: stop registers .*spread over both ([\d.]+) ps", text, re.M)
+        if not match:
+            raise Missing(f"{source} has no 'spread over both' line")
+        record("clk registers of stops and top, slow", "report", f"spread {match.group(1)} ps", source, None)
+    except Missing as error:
+        fail("stop clock pins in the row", f"within {PORT_SKEW_PS:.0f} ps", str(error), source)
+
+    source = INPUTS["row_signoff"]
+    try:
+        report = read_report("row_signoff")
+        latency = 1000 * figure(report, "row_signoff", "clock_latency_ns")
+        skew = 1000 * figure(report, "row_signoff", "clock_skew_ns")
+        record("row top registers, sign-off", "report", f"insertion {latency:.1f} ps, skew {skew:.1f} ps",
+               source, None)
+    except Missing as error:
+        fail("row top registers, sign-off", "report", str(error), source)
+
+
+# Broken inputs for the self-test
+
+def write_wide_channel(path):
+    units, _, components, _ = row_floorplan()
+    width, height, _ = stop_lef()
+    boxes = stop_boxes(units, components, width, height)
+    moved = round((boxes[STOPS[2]][2] + 12.0) * units)
+    pattern = re.compile(rf"^(\s*- {STOPS[3]} ring_stop \+ (?:FIXED|PLACED) \( )(-?\d+)( )")
+    done = False
+    with open(path_of("row_def"), errors="replace") as source, open(path, "w") as target:
+        for line in source:
+            if not done and pattern.match(line):
+                line = pattern.sub(rf"\g<1>{moved}\g<3>", line)
+                done = True
+            target.write(line)
+    if not done:
+        raise Missing(f"{INPUTS['row_def']} has no placement line for {STOPS[3]}")
+
+
+def write_all_slvt(path):
+    inside = False
+    with open(path_of("stop_def"), errors="replace") as source, open(path, "w") as target:
+        for line in source:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                inside = False
+            elif inside:
+                line = re.sub(r"_ASAP7_75t_(L|R) ", "_ASAP7_75t_SL ", line)
+            target.write(line)
+
+
+def write_chains_without_counts(path):
+    with open(path, "w") as target:
+        for line in read_text("row_chains").splitlines():
+            target.write(re.sub(r"^(\d+ \d+ u_stop_\d) \d+$", r"\1", line) + "\n")
+
+
+def write_chains_without_pclk_lockups(path):
+    positions = {}
+    with open(path, "w") as target:
+        for line in read_text("row_chains").splitlines():
+            fields = line.split()
+            if line.startswith("#") or len(fields) < 3:
+                target.write(line + "\n")
+            elif not fields[2].startswith("scan_lockup_pclk_"):
+                position = positions.get(fields[0], 0)
+                positions[fields[0]] = position + 1
+                target.write(" ".join([fields[0], str(position)] + fields[2:]) + "\n")
+
+
+BREAKS = {"wide-channel": write_wide_channel, "all-slvt": write_all_slvt,
+          "chains-without-counts": write_chains_without_counts,
+          "chains-without-pclk-lockups": write_chains_without_pclk_lockups}
+
+
+def print_table():
+    header = ("target", "limit", "measured", "source", "status")
+    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(5)]
+    widths[2] = min(widths[2], 110)
+    for row in [header] + rows:
+        cells = [str(value) for value in row]
+        print("  ".join([cells[0].ljust(widths[0]), cells[1].ljust(widths[1]), cells[2].ljust(widths[2]),
+                         cells[3].ljust(widths[3]), cells[4]]).rstrip())
+
+
+def cached(function):
+    store = {}
+
+    def wrapper():
+        if "value" not in store:
+            try:
+                store["value"] = function()
+            except Missing as error:
+                store["error"] = error
+                store["value"] = None
+        if "error" in store:
+            raise store["error"]
+        return store["value"]
+
+    return wrapper
+
+
+GROUPS = ("slvt", "utilisation", "channels", "pins", "chains", "ir", "cells", "clocks")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the row's own targets against the flow's outputs.")
+    parser.add_argument("--input", action="append", default=[], metavar="NAME=PATH",
+                        help="read another file for one input: " + ", ".join(INPUTS))
+    parser.add_argument("--only", default=",".join(GROUPS), help="comma-separated groups: " + ", ".join(GROUPS))
+    parser.add_argument("--write-broken", nargs=2, metavar=("KIND", "PATH"),
+                        help="write a broken copy of one input and stop: " + ", ".join(BREAKS))
+    arguments = parser.parse_args()
+
+    for setting in arguments.input:
+        name, _, path = setting.partition("=")
+        if name not in INPUTS or not path:
+            parser.error(f"unknown input {setting}")
+        INPUTS[name] = path
+
+    if arguments.write_broken:
+        kind, path = arguments.write_broken
+        if kind not in BREAKS:
+            parser.error(f"unknown break {kind}")
+        try:
+            BREAKS[kind](path)
+        except Missing as error:
+            print(f"FAIL {error}")
+            return 1
+        return 0
+
+    groups = arguments.only.split(",")
+    unknown = [group for group in groups if group not in GROUPS]
+    if unknown:
+        parser.error(f"unknown group {unknown[0]}")
+
+    floorplan = cached(row_floorplan)
+    lef = cached(stop_lef)
+    if "slvt" in groups:
+        check_slvt()
+    if "utilisation" in groups:
+        check_utilisation()
+    if "channels" in groups:
+        check_channels(floorplan, lef)
+    if "pins" in groups:
+        check_pins(floorplan, lef)
+    if "chains" in groups:
+        check_row_chains(check_stop_chains())
+    if "ir" in groups:
+        check_ir()
+    if "cells" in groups:
+        check_cells()
+    if "clocks" in groups:
+        check_clocks()
+
+    print_table()
+    failures = sum(row[4] == "FAIL" for row in rows)
+    print(f"TARGETS {'FAIL' if failures else 'PASS'}: {failures} of {len(rows)} lines failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
