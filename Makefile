@@ -238,3 +238,30 @@ include flow/row/row.mk
 # Protocol models, run outside CI
 
 include model/model.mk
+
+# ---------------------------------------------------------------------------
+# Own checks on the layouts and netlists
+
+include scripts/sim/sim.mk
+include scripts/targets.mk
+
+# ---------------------------------------------------------------------------
+# Tests: what CI runs, as 'make test'
+
+.PHONY: test test-function-stop test-function-row test-early-row
+
+SIGNOFF_THREADS := 8
+TEST_STEPS := test-function-stop test-function-row ci-stop test-early-row
+
+test:
+	scripts/run_tests.sh $(TEST_STEPS)
+
+# RTL and bench at each level, the stop tested where it stands in the row
+test-function-stop:
+	signoff run signoff/stop.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/signoff-stop
+
+test-function-row:
+	signoff run signoff/row.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/signoff-row
+
+# The row's constraints on its synthesized netlist
+test-early-row: row-early
