@@ -12,4 +12,5 @@ cell area without fill, taps and macros.
 run                                  commit      stage reached WNS  TNS hold overflow DRC area (um2)
 ==================================== =========== ============= ==== === ==== ======== === ==========
 `stop-01 <stop-01-first-route.rst>`_ uncommitted sign-off      57.6 0   11.5 0        0   2,969.5
+`row-01 <row-01-first-route.rst>`_   uncommitted sign-off      32.1 0   13.3 0        0   2,759.6
 ==================================== =========== ============= ==== === ==== ======== === ==========

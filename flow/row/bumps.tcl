@@ -14,34 +14,39 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set volts {VDD 0.7 VSS 0.0}
 
-# M9 strap centres of a net, in microns
-proc strap_centres {net} {
+# M9 straps of a net as {centre bottom top}, in microns
+proc straps {net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set found {}
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-            lappend found [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+            lappend found [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
+                [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
         }
     }
-    lsort -real -unique $found
+    lsort -real -index 0 -unique $found
 }
 
 set half [expr {$pad_size / 2.0}]
 set toml {}
 foreach net {VDD VSS} {
     lassign [dict get $bump_offset $net] x0 y0
-    set straps [strap_centres $net]
+    set straps [straps $net]
     set points {}
     set bumps 0
     for {set x $x0} {$x <= $die_width} {set x [expr {$x + $bump_pitch}]} {
         for {set y $y0} {$y <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-            set under [lmap strap $straps { expr {abs($strap - $x) <= $half ? $strap : [continue]} }]
+            set under [lmap strap $straps { expr {abs([lindex $strap 0] - $x) <= $half ? $strap : [continue]} }]
             if {![llength $under]} { error "no $net strap under the bump at $x $y" }
             incr bumps
+            # The straps end short of the die's edges, so a pad at an edge feeds only
+            # the part of its straps that lies under it.
             for {set step [expr {$y - $half + $feed_step / 2.0}]} {$step < $y + $half} {set step [expr {$step + $feed_step}]} {
-                if {$step <= 0 || $step >= $die_height} continue
-                foreach strap $under { lappend points [list $strap $step] }
+                foreach strap $under {
+                    lassign $strap centre bottom top
+                    if {$step > $bottom && $step < $top} { lappend points [list $centre $step] }
+                }
             }
         }
     }

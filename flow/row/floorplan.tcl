@@ -164,11 +164,10 @@ foreach site $trunk_sites {
 puts "Floorplan: [llength $trunk_sites] clock trunk sites kept clear"
 
 # rows
-# Rows stay in the strip and in the end columns only. The channels carry the
-# lanes straight across from pin to pin, and the margin above the stops only
-# the tile wires, so neither holds cells.
+# Rows stay in the strip, in the end columns and in the margin above the stops.
+# The channels carry the lanes straight across from pin to pin, so they hold no
+# cells. The margin holds only the tile ports' buffers, each under its pin.
 cut_rows -halo_width_x $stop_halo_x -halo_width_y $stop_halo_y
-set stop_top [expr {round(($strip + $stop_height) * $dbu)}]
 set channel_ranges {}
 for {set index 0} {$index < $stop_count - 1} {incr index} {
     set x0 [expr {round(($column + $index * $stop_pitch + $stop_width) * $dbu)}]
@@ -176,7 +175,7 @@ for {set index 0} {$index < $stop_count - 1} {incr index} {
 }
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set dropped [expr {[$box yMin] >= $stop_top}]
+    set dropped 0
     foreach range $channel_ranges {
         if {[$box xMin] >= [lindex $range 0] && [$box xMax] <= [lindex $range 1]} { set dropped 1 }
     }
@@ -201,5 +200,8 @@ foreach row [$block getRows] {
     }
 }
 puts [format "Floorplan: rows of %.0f um2 in the strip and %.0f um2 in the columns" $strip_rows $column_rows]
+
+# scan flops
+source flow/row/scan_swap.tcl
 
 save_stage floorplan

@@ -14,19 +14,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # port buffers
-# Tile ports join the stops' own port flops straight across the margin above
-# the stops, which has no rows, so their buffers are taken out again. The scan
-# controls are under case analysis, which buffer_ports passes over.
+# Each tile port's buffer stands in the margin rows above the stops, under its
+# pin. The scan controls are under case analysis, which buffer_ports passes over.
 buffer_ports -inputs -outputs
-set tile_buffers {}
-foreach term [$block getBTerms] {
-    if {![string match tile_* [$term getName]]} continue
-    foreach iterm [[$term getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $stop_cell} { lappend tile_buffers [$inst getName] }
-    }
-}
-if {[llength $tile_buffers]} { remove_buffers {*}$tile_buffers }
 set buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
 foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $port] -buffer_name ${port}_port

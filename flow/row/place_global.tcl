@@ -1,4 +1,5 @@
-# Row global placement of the top logic around the fixed stops
+# Row global placement of the top logic around the fixed stops, then scan chains
+# stitched by location
 
 source flow/common/read_libraries.tcl
 source flow/common/save.tcl
@@ -11,5 +12,7 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+source flow/row/scan_stitch.tcl
 
 save_stage place_global

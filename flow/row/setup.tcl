@@ -47,7 +47,11 @@ set m5_strap_offset 0.300
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
-set m6_strap_offset 0.513
+# The M6 pairs sit 1.08 um higher than the stop's, so that none crosses the
+# strip's top edge, where a pair cut at a stop's corner left spacing faults
+# against the stop's abstract; above the strip they line up with the stop's
+# own M6 straps (17.28 + 0.513 = 1.593 + 3 x 5.4).
+set m6_strap_offset 1.593
 set m7_strap_width 0.544
 set m7_strap_pitch 4.32
 set m7_strap_offset 1.0
@@ -82,3 +86,25 @@ set clk_period_ps 943.0
 set supply_volts 0.7
 # M8 and M9 resistance per micron, from the kit's extraction rules
 set ir_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# scan
+# Each chain runs from scan_in through the west column, the eight stops, the
+# east column, the strip's pclk and tck flops and the strip's clk flops to
+# scan_out. The stop's segments are counted from its own chain order.
+set scan_chains 16
+set lockup_cell DLLx1_ASAP7_75t_R
+set stop_chain_order signoff/stop.scan_chains.txt
+
+# clock tree
+# The trunk's buffers drive up to 160 um of wire each. The top's clk flops hang
+# from a tap beside each leaf, delayed until their mean arrival matches the
+# stop's own insertion delay behind its clock pin (153 ps at the slow corner
+# and 92 ps at the fast one, from the stop's routed run), so that top and stop
+# registers are clocked together.
+set trunk_root_cell BUFx24_ASAP7_75t_L
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_cell_clock BUFx12f_ASAP7_75t_L
+set delay_cell BUFx2_ASAP7_75t_R
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set stop_insertion {slow 153.0 fast 92.0}
+set tap_tolerance 8.0

@@ -1,0 +1,172 @@
+# Row clock trunk to the stops, trees for the top's registers, then setup and
+# hold repair at the slow and fast corners
+
+source flow/common/save.tcl
+source flow/common/report_cells.tcl
+source flow/stop/report_stage.tcl
+source flow/row/setup.tcl
+source flow/row/corners.tcl
+source flow/row/clock_report.tcl
+
+read_db $::env(STAGE_DIR)/place_detail.odb
+read_sdc $::env(LAYOUT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# A tile port's net is a micron of wire from its pin to its buffer in the
+# margin above the stops. Repair is kept off it, so that nothing else joins it.
+set_dont_touch [get_nets -of_objects [get_ports tile_*]]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# sinks of clk
+set clock_net [[$block findBTerm clk] getNet]
+set stop_pins {}
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} { error "clk is driven by [$inst getName] already" }
+    if {[[$inst getMaster] isBlock]} {
+        regexp {^u_stop_(\d+)$} [$inst getName] -> index
+        dict set stop_pins $index $iterm
+    } else {
+        lappend top_sinks $iterm
+    }
+}
+if {[dict size $stop_pins] != $stop_count} { error "clk reaches [dict size $stop_pins] stops" }
+foreach iterm [concat [dict values $stop_pins] $top_sinks] { $iterm disconnect }
+
+# trunk
+# The root stands at the clk pin, and the trunk splits at the centre of each
+# stop quartet and pair, on the sites that the floorplan kept clear, down to a
+# leaf under each stop's clock pin. Each level's wires are equal by symmetry.
+proc pin_x {iterm} {
+    set box [$iterm getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+proc trunk_buffer {name master input x y} {
+    global block dbu site_width row_height
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    # The net takes a name of its own, since a netlist may not give a cell's name to a wire.
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    set left [expr {round(($x * $dbu - [[$inst getMaster] getWidth] / 2.0) / $site_width) * $site_width}]
+    $inst setLocation $left [expr {round($y * $dbu / $row_height) * $row_height}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set strip [expr {[[[$block findInst u_stop_0] getBBox] yMin] / double($dbu)}]
+set trunk_y [expr {$strip - $stop_halo_y - $trunk_site_height}]
+set stop_x {}
+for {set stop 0} {$stop < $stop_count} {incr stop} { lappend stop_x [pin_x [dict get $stop_pins $stop]] }
+proc centre {values} { expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0} }
+
+set root [trunk_buffer clk_trunk $trunk_root_cell $clock_net [expr {$die_width / 2.0}] 0]
+set level [list $root]
+set spans [list $stop_x]
+foreach name {half quarter} {
+    set next_level {}
+    set next_spans {}
+    foreach net $level span $spans {
+        set size [expr {[llength $span] / 2}]
+        foreach part [list [lrange $span 0 $size-1] [lrange $span $size end]] {
+            set index [llength $next_level]
+            lappend next_level [trunk_buffer clk_trunk_${name}_$index $trunk_cell $net [centre $part] $trunk_y]
+            lappend next_spans $part
+        }
+    }
+    set level $next_level
+    set spans $next_spans
+}
+set taps {}
+for {set stop 0} {$stop < $stop_count} {incr stop} {
+    set x [lindex $stop_x $stop]
+    set leaf [trunk_buffer clk_leaf_$stop $trunk_cell [lindex $level [expr {$stop / 2}]] $x $trunk_y]
+    [dict get $stop_pins $stop] connect $leaf
+    lappend taps [trunk_buffer clk_tap_$stop $tap_cell_clock $leaf [expr {$x + $trunk_site_width}] $trunk_y]
+}
+puts "Clock trunk: root, 2 + 4 branch buffers and $stop_count leaves, each leaf with a tap for the top's registers"
+
+# The top's clk registers go to the tap of the nearest stop, the end columns to
+# the end stops.
+set tap_of {}
+foreach iterm $top_sinks {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set nearest 0
+    for {set stop 1} {$stop < $stop_count} {incr stop} {
+        if {abs($x - [lindex $stop_x $stop]) < abs($x - [lindex $stop_x $nearest])} { set nearest $stop }
+    }
+    $iterm connect [lindex $taps $nearest]
+    dict set tap_of [string map {\\ ""} [$inst getName]] $nearest
+}
+for {set stop 0} {$stop < $stop_count} {incr stop} {
+    puts "Clock trunk: tap $stop holds [llength [[lindex $taps $stop] getITerms]] pins"
+}
+
+# trees below the taps, and the pclk and tck trees
+set tree_nets [lmap net $taps { $net getName }]
+foreach port {pclk tck} { lappend tree_nets [[[$block findBTerm $port] getNet] getName] }
+clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -sink_clustering_size 40 -buf_list $clock_buffers
+
+# taps delayed to the stops' own insertion
+# The tap's registers should see clk when the stop's registers do: the stop pin's
+# arrival plus the stop's insertion delay, at the slow corner. Buffers go in
+# ahead of the tap one at a time, until the gap is under half a buffer's delay.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+report_clock_arrivals built
+for {set round 0} {$round < 24} {incr round} {
+    set arrivals [dict get [tap_arrivals] slow]
+    set changed 0
+    for {set stop 0} {$stop < $stop_count} {incr stop} {
+        set wanted [expr {[clock_arrival [get_pins u_stop_$stop/clk] slow] + [dict get $stop_insertion slow]}]
+        set gap [expr {$wanted - [mean [dict get $arrivals $stop]]}]
+        if {$gap > $tap_tolerance} {
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clk_tap_$stop/A] \
+                -buffer_name clk_tap_delay_$stop -net_name clk_tap_wire_$stop
+            set changed 1
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+puts "Clock trunk: taps matched in $round rounds"
+
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+puts "Clock tree as built"
+report_clock_arrivals tree
+report_clock_skew
+report_clock_skew -hold
+report_stage tree
+
+# repair
+# Hold is repaired with scan_en free, so shift paths get their padding too.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_connect
+
+save_stage cts
+
+estimate_parasitics -placement
+report_design_area
+report_cells cts
+puts "Clock tree after repair"
+report_clock_arrivals repaired
+report_clock_skew
+report_stage repaired

@@ -1,0 +1,76 @@
+# Clock arrivals at the stops' clock pins and at the top's registers
+
+# Arrival of the rising clock at a pin, midway between early and late, in ps
+proc clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no clk arrival at [get_full_name $pin] in $scene"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# {scene {stop {arrivals of the top's clk registers on that stop's tap}}}
+proc tap_arrivals {} {
+    global tap_of
+    set found {}
+    dict for {scene pins} [::clock_arrival::sinks clk] {
+        dict for {pin latency} $pins {
+            set name [string map {\\ ""} [get_full_name [$pin instance]]]
+            if {![dict exists $tap_of $name]} { error "register $name is on no tap" }
+            dict lappend taps($scene) [dict get $tap_of $name] $latency
+        }
+    }
+    foreach scene [array names taps] { dict set found $scene $taps($scene) }
+    return $found
+}
+
+# Per stop: its pin, the pin plus the stop's own insertion delay, and its
+# tap's registers
+proc report_clock_arrivals {label} {
+    global stop_count stop_insertion
+    dict for {scene taps} [tap_arrivals] {
+        set stop_registers {}
+        set top_registers {}
+        for {set stop 0} {$stop < $stop_count} {incr stop} {
+            set pin_arrival [clock_arrival [get_pins u_stop_$stop/clk] $scene]
+            set inside [expr {$pin_arrival + [dict get $stop_insertion $scene]}]
+            lappend stop_registers $inside
+            set arrivals [dict get $taps $stop]
+            lappend top_registers {*}$arrivals
+            puts [format "Clock %s %s: u_stop_%d pin %.1f ps, its registers %.1f ps; %d top registers %.1f to %.1f ps, mean %.1f ps" \
+                $label $scene $stop $pin_arrival $inside [llength $arrivals] \
+                [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+        }
+        set all [concat $stop_registers $top_registers]
+        puts [format "Clock %s %s: stop registers %.1f to %.1f ps, top registers %.1f to %.1f ps, spread over both %.1f ps" \
+            $label $scene [tcl::mathfunc::min {*}$stop_registers] [tcl::mathfunc::max {*}$stop_registers] \
+            [tcl::mathfunc::min {*}$top_registers] [tcl::mathfunc::max {*}$top_registers] \
+            [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    }
+}
+
+# Tap of each clk register, found by walking its clock net back to a tap
+proc trace_taps {} {
+    global tap_of
+    set tap_of {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set net [$clock getNet]
+        for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+            if {[regexp {^clk_tap_(\d+)_out$} [$net getName] -> stop]} {
+                dict set tap_of [string map {\\ ""} [$inst getName]] $stop
+                break
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+    }
+}
