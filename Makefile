@@ -265,3 +265,13 @@ test-function-row:
 
 # The row's constraints on its synthesized netlist
 test-early-row: row-early
+
+# ---------------------------------------------------------------------------
+# Sign-off: every level from the sources to GDS, then the sign-off command and
+# the project's own checks. Each step runs even when an earlier one fails.
+
+.PHONY: signoff
+SIGNOFF_STEPS := stop stop-signoff row-gds row-signoff row-flat-timing sim-netlist targets
+
+signoff:
+	scripts/run_tests.sh $(SIGNOFF_STEPS)

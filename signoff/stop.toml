@@ -1,6 +1,19 @@
 include = "signoff/stop.limits.toml"
 design = "designs/stop.json"
 
+# Power window: the uniform-traffic part of the workload run. The MBIST
+# workload is selected with -D power_workload=test=mbist -D power_from=mbist_start_ns
+# -D power_to=mbist_end_ns.
+[vars]
+power_workload = "test=workload"
+power_from = "uniform_traffic_start_ns"
+power_to = "uniform_traffic_end_ns"
+
+[power]
+workload = "$power_workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/stop/synth.v"
 def = "build/stop/final.def"
