@@ -399,15 +399,15 @@ apb_presetn    pclk      50 ns        APB registers and the pclk handshake
                                       side, and through a synchronized copy
                                       the clk half of its handshakes
 tap_trst_n     tck       200 ns       TAP, instruction register, start toggle,
-                                      the TAP's status copy, and through a
-                                      synchronized copy the clk half of the
-                                      start handshake
+                                      and through a synchronized copy the clk
+                                      half of the start handshake (the TAP's
+                                      status copy is kept)
 ============== ========= ============ =========================================
 
 Each reset asserts asynchronously and is released through a two-flop
 synchronizer. ``rst_n`` reaches every stop through a pipeline of equal depth,
 so all stops leave reset at the same edge. A pclk reset alone leaves the
-shadows and traffic as they were, and APB reads show reset values until
-software writes again. A clk reset alone reloads every shadow from the APB
+shadows and traffic as they were, and reads of the read-write registers
+show reset values until software writes again (STATUS shows live values). A clk reset alone reloads every shadow from the APB
 registers before ``cfg_ring_enable`` rises. A TAP reset never starts MBIST.
 No port accepts a transfer while the logic behind it is in reset.

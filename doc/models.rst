@@ -234,11 +234,16 @@ specification gives an ejection credit limit of up to 32 and an ejection queue
 of ``EJECT_DEPTH`` entries (8), and does not say how the allocator keeps the
 queue from overflowing. The pipeline model reserves a queue entry at the grant
 and frees it when the flit leaves for the tile, and checks the ejection link's
-own per-channel credits at the queue head. The specification must state this.
+own per-channel credits at the queue head. The interface specification now
+states this rule (section Stop behaviour seen at the ports, Ejection).
 
 Self-addressed injection. A flit injected to its own node is routed to
 ejection, but the ejection channel is defined only for ring inputs. Both
-models put such a flit on ejection channel 0.
+models put such a flit on ejection channel 0. The interface specification
+settles it the other way: the flit is ejected on the channel on which it was
+injected, and the testbench checks that. The models are not changed, because
+the choice of channel for a flit that never enters the ring takes part in no
+collision that they check.
 
 Packet longer than the injection credit limit. Run ``stop_long_injection``
 sets the injection limit to 1 and sends a 2-flit packet. The head waits in
@@ -285,8 +290,9 @@ drain_across_rows   With the fabric otherwise idle, a 2-flit packet for the
                     as all ones between them. Software clears ring_enable
                     while the second flit is inside the row and starts MBIST.
                     The flit held in the row must stop MBIST from starting
-                    (MBIST_STATUS.busy and done stay 0, the flit is neither
-                    lost nor corrupted). After ring_enable is set the flit is
+                    (MBIST_STATUS.done stays 0 and busy stays 1 while the
+                    start is pending, and the flit is neither lost nor
+                    corrupted). After ring_enable is set the flit is
                     delivered, and the counter comparison then reads equal
                     sums and MBIST starts.
 back_to_back_routes Stop 62 (node ID 62, threshold 8). Local channel 0 takes a
