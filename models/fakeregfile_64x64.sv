@@ -35,6 +35,12 @@ module fakeregfile_64x64 (
         result[sram_fault::bit_index] = sram_fault::stuck_value;
       end
     end
+    if (sram_fault::instance_pattern != "" && sram_fault::short_index >= 0 && sram_fault::short_index < 63) begin
+      if (contains(instance_path, sram_fault::instance_pattern)) begin
+        result[sram_fault::short_index] = word[sram_fault::short_index] & word[sram_fault::short_index + 1];
+        result[sram_fault::short_index + 1] = word[sram_fault::short_index] & word[sram_fault::short_index + 1];
+      end
+    end
     return result;
   endfunction
 

@@ -1,6 +1,8 @@
-// Stuck bit for the read data of one named macro model
+// Faults for the read data of one named macro model: a stuck bit, or a short
+// between bit short_index and the bit above it, which both read as their AND
 package sram_fault;
   string instance_pattern = "";
   int bit_index = -1;
   bit stuck_value = 0;
+  int short_index = -1;
 endpackage
