@@ -46,7 +46,9 @@ set tap_distance 25
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+# M5 pairs every 2.7 um, half the M6 pitch. Rails that end at a macro halo then
+# reach a via stack within 1.9 um, and each macro has three pairs, one over its centre.
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.300
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
