@@ -13,9 +13,19 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
   string instance_path;
+  string raw;
 
+  // A netlist names the macro with an escaped identifier, which some
+  // simulators print with its backslash and trailing space. Drop both, so
+  // that a fault pattern matches RTL and netlist alike.
   initial begin
-    instance_path = $sformatf("%m");
+    raw = $sformatf("%m");
+    instance_path = "";
+    for (int i = 0; i < raw.len(); i++) begin
+      if (raw[i] != "\\" && raw[i] != " ") begin
+        instance_path = {instance_path, raw.substr(i, i)};
+      end
+    end
   end
 
   function automatic bit contains(string text, string pattern);
