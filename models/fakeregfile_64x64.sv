@@ -39,16 +39,18 @@ module fakeregfile_64x64 (
 
   function automatic logic [63:0] with_fault(logic [63:0] word);
     logic [63:0] result;
+    int other;
     result = word;
     if (sram_fault::instance_pattern != "" && sram_fault::bit_index >= 0 && sram_fault::bit_index < 64) begin
       if (contains(instance_path, sram_fault::instance_pattern)) begin
         result[sram_fault::bit_index] = sram_fault::stuck_value;
       end
     end
-    if (sram_fault::instance_pattern != "" && sram_fault::short_index >= 0 && sram_fault::short_index < 63) begin
+    other = (sram_fault::short_other >= 0) ? sram_fault::short_other : sram_fault::short_index + 1;
+    if (sram_fault::instance_pattern != "" && sram_fault::short_index >= 0 && sram_fault::short_index < 64 && other < 64) begin
       if (contains(instance_path, sram_fault::instance_pattern)) begin
-        result[sram_fault::short_index] = word[sram_fault::short_index] & word[sram_fault::short_index + 1];
-        result[sram_fault::short_index + 1] = word[sram_fault::short_index] & word[sram_fault::short_index + 1];
+        result[sram_fault::short_index] = word[sram_fault::short_index] & word[other];
+        result[other] = word[sram_fault::short_index] & word[other];
       end
     end
     return result;
