@@ -13,19 +13,34 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
   string instance_path;
-  string raw;
 
-  // A netlist names the macro with an escaped identifier, which some
-  // simulators print with its backslash and trailing space. Drop both, so
-  // that a fault pattern matches RTL and netlist alike.
-  initial begin
-    raw = $sformatf("%m");
-    instance_path = "";
-    for (int i = 0; i < raw.len(); i++) begin
-      if (raw[i] != "\\" && raw[i] != " ") begin
-        instance_path = {instance_path, raw.substr(i, i)};
+  // Paths are compared without escape characters and without the u_ prefixes
+  // at the start of each name: a netlist names the macro with an escaped
+  // identifier, and sign-off's flattening prefixes instance names again
+  // (u_u_express_hi), so one fault pattern must match RTL and netlists alike.
+  function automatic string plain_path(string text);
+    string result;
+    bit segment_start;
+    int i;
+    result = "";
+    segment_start = 1'b1;
+    i = 0;
+    while (i < text.len()) begin
+      if (text[i] == "\\" || text[i] == " ") begin
+        i++;
+      end else if (segment_start && i + 1 < text.len() && text.substr(i, i + 1) == "u_") begin
+        i += 2;
+      end else begin
+        segment_start = text[i] == ".";
+        result = {result, text.substr(i, i)};
+        i++;
       end
     end
+    return result;
+  endfunction
+
+  initial begin
+    instance_path = plain_path($sformatf("%m"));
   end
 
   function automatic bit contains(string text, string pattern);
@@ -42,13 +57,13 @@ module fakeregfile_64x64 (
     int other;
     result = word;
     if (sram_fault::instance_pattern != "" && sram_fault::bit_index >= 0 && sram_fault::bit_index < 64) begin
-      if (contains(instance_path, sram_fault::instance_pattern)) begin
+      if (contains(instance_path, plain_path(sram_fault::instance_pattern))) begin
         result[sram_fault::bit_index] = sram_fault::stuck_value;
       end
     end
     other = (sram_fault::short_other >= 0) ? sram_fault::short_other : sram_fault::short_index + 1;
     if (sram_fault::instance_pattern != "" && sram_fault::short_index >= 0 && sram_fault::short_index < 64 && other < 64) begin
-      if (contains(instance_path, sram_fault::instance_pattern)) begin
+      if (contains(instance_path, plain_path(sram_fault::instance_pattern))) begin
         result[sram_fault::short_index] = word[sram_fault::short_index] & word[other];
         result[other] = word[sram_fault::short_index] & word[other];
       end
