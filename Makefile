@@ -258,10 +258,10 @@ test:
 
 # RTL and bench at each level, the stop tested where it stands in the row
 test-function-stop:
-	signoff run signoff/stop.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/signoff-stop
+	signoff run signoff/stop.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/signoff-stop
 
 test-function-row:
-	signoff run signoff/row.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/signoff-row
+	signoff run signoff/row.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/signoff-row
 
 # The row's constraints on its synthesized netlist
 test-early-row: row-early
@@ -271,7 +271,31 @@ test-early-row: row-early
 # the project's own checks. Each step runs even when an earlier one fails.
 
 .PHONY: signoff
-SIGNOFF_STEPS := stop stop-signoff row-gds row-signoff row-flat-timing sim-netlist targets
+SIGNOFF_STEPS := stop stop-signoff row-gds row-signoff row-flat-timing sim-netlist targets handoff
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_STEPS)
+
+# ---------------------------------------------------------------------------
+# Hand-off views for chip integration: GDS, LEF, Liberty, netlists, SPEF, SDC
+# and chain order of both levels. Netlists and SPEF are the ones that each
+# level's whole sign-off run wrote from the final layout.
+
+.PHONY: handoff
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_STOP_RUN ?= $(BUILD)/signoff/stop-full
+HANDOFF_ROW_RUN ?= $(BUILD)/signoff/row-full
+
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/stop $(HANDOFF_DIR)/row
+	cp $(STOP_BUILD)/final.gds $(HANDOFF_DIR)/stop/ring_stop.gds
+	cp $(STOP_BUILD)/views/ring_stop.lef $(STOP_BUILD)/views/ring_stop_*.lib $(HANDOFF_DIR)/stop/
+	cp $(HANDOFF_STOP_RUN)/layout/final.v $(HANDOFF_DIR)/stop/ring_stop.v
+	for corner in SS TT FF; do cp $(HANDOFF_STOP_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/stop/ring_stop_$$corner.spef; done
+	cp constraints/stop/*.sdc signoff/stop.scan_chains.txt $(HANDOFF_DIR)/stop/
+	cp $(ROW_DIR)/final.gds $(HANDOFF_DIR)/row/ring_row.gds
+	cp $(HANDOFF_ROW_RUN)/layout/final.v $(HANDOFF_DIR)/row/ring_row.v
+	for corner in SS TT FF; do cp $(HANDOFF_ROW_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/row/ring_row_$$corner.spef; done
+	cp constraints/row/*.sdc signoff/row.scan_chains.txt $(HANDOFF_DIR)/row/
+	ls -l $(HANDOFF_DIR)/stop $(HANDOFF_DIR)/row
