@@ -195,9 +195,12 @@ Testbench runs are named by their ``+test=`` argument.
        Its status copy then takes the ended run's done and flags, and
        MBIST_STAT reports that run as the answer to the new start.
      - medium
-     - The TAP takes no status copy while its own start is pending. By the
-       time the acknowledge is seen the sequencer has cleared done.
-     - ``test=tap`` (start issued in each TCK cycle around the end of a run)
+     - The TAP's copy is held clear from its own start until the start is
+       acknowledged, and the clk side sends the acknowledge two cycles after
+       busy rises, so busy masks done when the start stops being pending.
+     - ``test=mbist`` (back-to-back runs, status read during each run);
+       no directed test issues the start in each TCK cycle around the end of
+       a run yet
    * - R20
      - Software reads STATUS.stop_empty row by row. A flit that crosses from
        an unread row into a row already read escapes the drain check, stops

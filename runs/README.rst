@@ -8,9 +8,16 @@ where sign-off did not reach the stage. Overflow is that of the final global
 route, in tracks, and the DRC count is sign-off's judged markers. Area is the
 cell area without fill, taps and macros.
 
-==================================== =========== ============= ==== === ==== ======== === ==========
-run                                  commit      stage reached WNS  TNS hold overflow DRC area (um2)
-==================================== =========== ============= ==== === ==== ======== === ==========
-`stop-01 <stop-01-first-route.rst>`_ uncommitted sign-off      57.6 0   11.5 0        0   2,969.5
-`row-01 <row-01-first-route.rst>`_   uncommitted sign-off      32.1 0   13.3 0        0   2,759.6
-==================================== =========== ============= ==== === ==== ======== === ==========
+==================================== ======= ============= ===== ===== ==== ======== === ==========
+run                                  commit  stage reached WNS   TNS   hold overflow DRC area (um2)
+==================================== ======= ============= ===== ===== ==== ======== === ==========
+`stop-00 <stop-00-placement.rst>`_   eec0bfa placement     50.2  0     11.4 n/a      n/a 2,540
+`stop-01 <stop-01-first-route.rst>`_ 9bac91d sign-off      57.6  0     11.5 0        0   2,969.5
+`stop-02 <stop-02-power-grid.rst>`_  b38672a sign-off      45.8  0     13.5 0        0   2,970.9
+`row-00 <row-00-placement.rst>`_     abb936e placement     -23.9 -71.8 -6.3 n/a      n/a n/a
+`row-01 <row-01-first-route.rst>`_   0a33f0b sign-off      32.1  0     13.3 0        0   2,759.6
+`row-02 <row-02-signoff.rst>`_       0d5f4dd SIGNOFF PASS  45.2  0     13.6 0        0   n/a
+==================================== ======= ============= ===== ===== ==== ======== === ==========
+
+The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
+its slack is the row's.
