@@ -79,5 +79,13 @@ Not run
 -------
 
 ``make signoff`` from a clean checkout was not run in one go; the levels were
-built and judged step by step on one build folder. Flat timing was last run on
-``row-01``'s layout.
+built and judged step by step on one build folder.
+
+Flat timing
+-----------
+
+``make row-flat-timing ROW_FLAT_ROW=build/signoff/row-full3
+ROW_FLAT_STOP=build/signoff/stop-full3`` read both levels' final netlists and
+SPEF and passed every mode at SS and FF: setup +45.3 ps (func, SS), hold
++8.6 ps (every mode, FF), and shift-mode hold into the stops' west edges
++5,014 ps at FF, since each lockup latch opens on the falling edge.
