@@ -86,10 +86,75 @@ set crossing_slack [get_property $crossing slack]
 if {![string is double -strict $crossing_slack]} { puts "Flat $mode $corner: FAIL, unparsed slack $crossing_slack"; exit 2 }
 report_checks -path_delay min -through $crossing_pins -fields {slew cap} -digits 1
 
+# A path's slack, already in the SDC's unit
+proc path_slack {path} {
+    set value [get_property $path slack]
+    if {![string is double -strict $value] || abs($value) > 1e6} { error "unparsed slack: $value" }
+    return $value
+}
+
+# Lockup crossings in shift: the worst setup and hold into and out of each
+# lockup latch, at the top and in every stop
+set lockup_failures 0
+if {$mode eq "shift"} {
+    set latches [get_cells -hierarchical -filter "ref_name =~ DLLx*" *scan_lockup_*]
+    if {[llength $latches] == 0} {
+        puts "Flat $mode $corner: FAIL, no lockup latch found"
+        exit 2
+    }
+    set lockup_worst {}
+    foreach latch $latches {
+        set name [get_full_name $latch]
+        set line [format "Lockup %-60s" $name]
+        foreach side {in out} pin {D Q} {
+            foreach delay {max min} check {setup hold} {
+                set option [expr {$side eq "in" ? "-to" : "-from"}]
+                set path [lindex [find_timing_paths -path_delay $delay $option [get_pins $name/$pin] -sort_by_slack] 0]
+                if {$path eq ""} {
+                    puts "Flat $mode $corner: FAIL, no $check path $side of $name"
+                    exit 2
+                }
+                if {[catch {path_slack $path} slack]} {
+                    puts "Flat $mode $corner: FAIL, $check $side of $name: $slack"
+                    exit 2
+                }
+                append line [format " %s %s %8.1f" $side $check $slack]
+                set key "$side $check"
+                if {![dict exists $lockup_worst $key] || $slack < [lindex [dict get $lockup_worst $key] 0]} {
+                    dict set lockup_worst $key [list $slack $name]
+                }
+                if {$slack < 0} { incr lockup_failures }
+            }
+        }
+        puts $line
+    }
+    dict for {key worst} $lockup_worst {
+        puts [format "Flat %s %s: lockup %s worst %.1f ps at %s" $mode $corner $key {*}$worst]
+    }
+    puts [format "Flat %s %s: %d lockup latches, %d crossings with negative slack" $mode $corner [llength $latches] $lockup_failures]
+}
+
+# scan_en against the tester's cycle, in capture, where it is left free
+if {$mode eq "capture"} {
+    set scan_enable [get_ports scan_en]
+    foreach delay {max min} check {setup hold} {
+        set path [lindex [find_timing_paths -path_delay $delay -from $scan_enable -sort_by_slack] 0]
+        if {$path eq ""} {
+            puts "Flat $mode $corner: FAIL, scan_en is not timed ($check)"
+            exit 2
+        }
+        set slack [path_slack $path]
+        puts [format "Flat %s %s: scan_en %s worst %.1f ps at %s" $mode $corner $check $slack \
+            [get_full_name [get_property $path endpoint]]]
+        if {$slack < 0} { incr lockup_failures }
+    }
+    report_checks -path_delay max -from $scan_enable -fields {slew cap fanout} -digits 1
+}
+
 puts [format "Flat %s %s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps; hold into the stops' west edges %.1f ps" \
     $mode $corner [dict get $results setup worst] [dict get $results setup total] \
     [dict get $results hold worst] [dict get $results hold total] $crossing_slack]
-if {[dict get $results setup worst] < 0 || [dict get $results hold worst] < 0 || $crossing_slack < 0} {
+if {[dict get $results setup worst] < 0 || [dict get $results hold worst] < 0 || $crossing_slack < 0 || $lockup_failures} {
     puts "Flat $mode $corner: FAIL, negative slack"
     exit 1
 }

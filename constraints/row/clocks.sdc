@@ -1,4 +1,4 @@
-# Clocks of the row: clk, pclk and tck, asynchronous to one another
+# Clocks of the row: clk, pclk and tck
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
@@ -22,12 +22,28 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # Crossings
-# Every crossing goes through a two-flop synchronizer or is held data qualified
-# by one, so it needs no phase relation. Each is bounded to one clk period
-# (943 ps), so that held data settles before its qualifier arrives, and its hold
-# check is dropped because the launching and capturing edges are unrelated.
-foreach {from to} {clk pclk pclk clk clk tck tck clk} {
-    # Asynchronous clocks: the bound is kept, the hold check is meaningless
-    set_max_delay 943 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
-    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+# In the functional modes the clocks are asynchronous. Every crossing goes
+# through a two-flop synchronizer or is held data qualified by one, so it needs
+# no phase relation. Each is bounded to one clk period (943 ps), so that held
+# data settles before its qualifier arrives, and its hold check is dropped
+# because the launching and capturing edges are unrelated.
+# In shift and capture the tester drives clk, pclk and tck from one clock, all
+# three on the same edge, so the paths between them are timed as paths of one
+# clock, with no exception. The pclk and tck trees are delayed to clk's
+# insertion at the top's registers, so that such paths hold across the trees,
+# and every scan path that changes clock does so through a lockup latch.
+# The layout runs keep the bound and the hold check together, so that the
+# repair pads what the scan modes need.
+if {$clock_relation ni {asynchronous tester layout}} {
+    error "clock_relation is $clock_relation"
+}
+if {$clock_relation ne "tester"} {
+    foreach {from to} {clk pclk pclk clk clk tck tck clk} {
+        # Asynchronous clocks: the bound is kept
+        set_max_delay 943 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+        if {$clock_relation eq "asynchronous"} {
+            # Asynchronous clocks: the hold check is meaningless
+            set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+        }
+    }
 }

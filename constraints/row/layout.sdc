@@ -3,6 +3,7 @@
 set clk_period 943
 set pclk_period 10000
 set tck_period 40000
+set clock_relation layout
 source [file join [file dirname [info script]] clocks.sdc]
 
 # scan_mode is static in every mode. Left free, its input budget against clk
@@ -19,6 +20,6 @@ set reset_bound 943
 source [file join [file dirname [info script]] interface.sdc]
 
 # scan_en changes only between shift and capture, at the tester's 10 ns cycle,
-# and sign-off's modes all hold it constant. Its setup against the 943 ps clock
-# is no requirement, so only its hold and its tree's slew and load are kept.
+# where the capture mode times it. Its setup against the 943 ps clock is no
+# requirement, so only its hold and its tree's slew and load are kept here.
 set_false_path -setup -from [get_ports scan_en]

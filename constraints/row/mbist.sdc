@@ -2,6 +2,7 @@
 set clk_period 943
 set pclk_period 10000
 set tck_period 40000
+set clock_relation asynchronous
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Scan mode is off in the functional modes

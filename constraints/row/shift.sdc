@@ -2,6 +2,7 @@
 set clk_period 10000
 set pclk_period 10000
 set tck_period 10000
+set clock_relation tester
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Scan mode is on while the tester shifts

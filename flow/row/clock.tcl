@@ -144,6 +144,28 @@ for {set round 0} {$round < 24} {incr round} {
 }
 puts "Clock trunk: taps matched in $round rounds"
 
+# pclk and tck delayed to clk
+# In shift and capture the tester drives all three clock pins from one clock,
+# so the paths between the domains hold only if the pclk and tck registers see
+# the edge when the top's clk registers do. Buffers go in ahead of each tree's
+# root one at a time, until the gap at the slow corner is under half a
+# buffer's delay.
+proc sink_mean {clock scene} {
+    mean [dict values [dict get [::clock_arrival::sinks $clock] $scene]]
+}
+foreach port {pclk tck} {
+    set net [[$block findBTerm $port] getNet]
+    for {set round 0} {$round < 40} {incr round} {
+        set gap [expr {[sink_mean clk slow] - [sink_mean $port slow]}]
+        if {$gap <= $tap_tolerance} break
+        set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+            -buffer_name ${port}_delay_$round -net_name ${port}_delay_wire_$round
+        estimate_parasitics -placement
+    }
+    puts [format "Clock trunk: %s delayed by %d buffers to %.1f ps of clk at the slow corner" $port $round $gap]
+}
+
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 puts "Clock tree as built"
