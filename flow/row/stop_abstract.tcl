@@ -6,8 +6,8 @@
 lassign $argv out liberty_out
 
 # Outline on the placement grid (site 0.054 x 0.270)
-set width  69.120
-set height 138.240
+set width  70.632
+set height 140.130
 
 # Lane slots
 # Each lane group is valid, flit and the credit and ready wires that return

@@ -3,15 +3,14 @@
 set top ring_stop
 
 # floorplan
-# The core is sized as (1.15 x cell area + 1,404 um2 of macros) / 0.46, where the
-# cell area is that of the scan netlist, because the scan flops alone add 13% to
-# what synthesis leaves. The first synthesis of the full RTL (EJECT_DEPTH 12) gave
-# 15,534 cells and 2,240 um2, and 2,540 um2 once its 4,124 flops were swapped for
-# scan flops, so (1.15 x 2,540 + 1,404) / 0.46 = 9,404 um2. At 1:2 that is 508 rows
-# (137.16 um) by 1,270 sites (68.58 um). floorplan.tcl prints both figures again
-# for the netlist at hand.
-set core_width 68.580
-set core_height 137.160
+# The core holds the routed content at 46%. The first outline was sized from
+# the scan netlist as (1.15 x 2,540 + 1,404) / 0.46 = 9,404 um2 and routed at
+# 47.3%: 2,971 um2 of cells, 1,404 of macros and 73 of taps (stop-full3).
+# Fitted again, 4,448 / 0.46 = 9,671 um2, which at 1:2 is 1,288 sites
+# (69.552 um) by 515 rows (139.05 um). floorplan.tcl prints the scan netlist's
+# figure again for the netlist at hand.
+set core_width 69.552
+set core_height 139.050
 set core_margin 0.540
 set site asap7sc7p5t
 set target_utilization 0.46
