@@ -63,6 +63,15 @@ module stop_eject #(
     end
   end
 
+  // Pointer range
+  // With DEPTH short of a power of two, head and tail have codes that no run
+  // may reach. The equivalence proof leaves the reads at those codes free, so
+  // every simulation checks that they stay unused.
+  always_ff @(posedge clk) begin
+    pointer_range: assert (rst_n !== 1'b1 || (32'(head) < DEPTH && 32'(tail) < DEPTH))
+      else $error("ejection queue pointer out of range: head %0d, tail %0d", head, tail);
+  end
+
   // Entries taken or promised
   always_ff @(posedge clk) begin
     if (!rst_n) begin
