@@ -29,6 +29,12 @@ targets-selftest:
 	    > $(TARGETS_SELFTEST)/slvt_broken.txt
 	grep -E "^SLVT share of the row's cells .* FAIL$$" $(TARGETS_SELFTEST)/slvt_broken.txt
 
+	$(TARGETS_SCRIPT) --write-broken dense-stop $(TARGETS_SELFTEST)/stop_dense.json
+	$(TARGETS_SCRIPT) --only utilisation > $(TARGETS_SELFTEST)/utilisation_good.txt
+	! $(TARGETS_SCRIPT) --only utilisation --input stop_signoff=$(TARGETS_SELFTEST)/stop_dense.json \
+	    > $(TARGETS_SELFTEST)/utilisation_broken.txt
+	grep -E '^utilization of the routed stop .* 47\.3% .* FAIL$$' $(TARGETS_SELFTEST)/utilisation_broken.txt
+
 	$(TARGETS_SCRIPT) --write-broken chains-without-counts $(TARGETS_SELFTEST)/row_chains_no_counts.txt
 	$(TARGETS_SCRIPT) --only chains > $(TARGETS_SELFTEST)/chains_good.txt
 	! $(TARGETS_SCRIPT) --only chains --input row_chains=$(TARGETS_SELFTEST)/row_chains_no_counts.txt \

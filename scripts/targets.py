@@ -9,32 +9,29 @@ import sys
 
 # Inputs
 INPUTS = {
-    "stop_def": "build/stop/final.def",
+    "stop_def": "build/stop/eco.def",
     "stop_lef": "build/stop/views/ring_stop.lef",
-    "stop_netlist": "build/stop/final.v",
+    "stop_netlist": "build/stop/eco.v",
     "stop_synth": "build/stop/synth.v",
     "stop_floorplan": "build/stop/reports/check_floorplan.rpt",
     "stop_clock": "build/stop/reports/modes_final_func.rpt",
     "stop_chains": "signoff/stop.scan_chains.txt",
     "stop_signoff": "build/signoff/stop-full/report.json",
-    "stop_power_mbist": "build/signoff/targets-ir-stop-mbist/report.json",
-    "row_def": "build/row/final.def",
-    "row_netlist": "build/row/final.v",
+    "stop_power_traffic": "build/signoff/stop-traffic/report.json",
+    "row_def": "build/row/eco.def",
+    "row_netlist": "build/row/eco.v",
     "row_synth": "build/row/synth/ring_row.v",
     "row_clock": "build/row/reports/clock_final.txt",
     "row_chains": "signoff/row.scan_chains.txt",
     "row_signoff": "build/signoff/row-full/report.json",
-    "row_power_mbist": "build/signoff/targets-ir-row-mbist/report.json",
+    "row_power_traffic": "build/signoff/row-traffic/report.json",
 }
 
 # Limits
 SLVT_SHARE_PCT = 35.0
-UTILISATION_PLANNED_PCT = 46.0
-
-# The core is sized for 15% growth of the synthesized cell area, so the worst
-# growth of 24% ends below 0.46 x 1.24 / 1.15 = 49.6%. Above 50% the outline
-# has to be fitted again.
-UTILISATION_MAX_PCT = 50.0
+# The specification holds the routed stop at 46%, within half a point either way.
+UTILISATION_PCT = 46.0
+UTILISATION_TOLERANCE_PCT = 0.5
 CHANNEL_MAX_UM = 10.0
 END_COLUMN_UM = 12.0
 STRIP_MIN_UM = 16.0
@@ -333,13 +330,14 @@ def check_slvt():
 
 def check_utilisation():
     target = "utilization of the routed stop"
-    limit = f"<= {UTILISATION_MAX_PCT:.0f}% (planned {UTILISATION_PLANNED_PCT:.0f}%)"
+    limit = f"{UTILISATION_PCT:.0f}% +- {UTILISATION_TOLERANCE_PCT:.1f}"
     try:
         value = figure(read_report("stop_signoff"), "stop_signoff", "utilisation_pct")
     except Missing as error:
         fail(target, limit, str(error), INPUTS["stop_signoff"])
         return
-    record(target, limit, f"{value:.1f}%", INPUTS["stop_signoff"], value <= UTILISATION_MAX_PCT)
+    record(target, limit, f"{value:.1f}%", INPUTS["stop_signoff"],
+           abs(value - UTILISATION_PCT) <= UTILISATION_TOLERANCE_PCT)
 
 
 def row_floorplan():
@@ -617,18 +615,18 @@ def check_ir():
     limit = f"{IR_LIMIT_PCT:.0f}% at {IR_MARGIN} x the larger"
     levels = {}
     for level, share in (("stop", IR_STOP_SHARE_PCT), ("row", IR_ROW_SHARE_PCT)):
-        source = f"{INPUTS[level + '_signoff']}, {INPUTS[level + '_power_mbist']}"
+        source = f"{INPUTS[level + '_signoff']}, {INPUTS[level + '_power_traffic']}"
         try:
             whole = read_report(f"{level}_signoff")
-            uniform = power_run(level, None, "uniform_traffic", whole)
-            mbist = power_run(level, f"{level}_power_mbist", "mbist", whole)
-            if uniform[1] is None:
-                raise Missing(f"{INPUTS[level + '_signoff']} has no figure ir_drop_pct")
+            mbist = power_run(level, None, "mbist", whole)
+            uniform = power_run(level, f"{level}_power_traffic", "uniform_traffic", whole)
+            for run, label in ((mbist, INPUTS[level + "_signoff"]), (uniform, INPUTS[level + "_power_traffic"])):
+                if run[1] is None:
+                    raise Missing(f"{label} has no figure ir_drop_pct")
         except Missing as error:
             fail(f"IR drop, {level}", f"share {share}% at the workload", str(error), source)
             continue
-        drops = {"uniform traffic": uniform[1],
-                 "MBIST": mbist[1] if mbist[1] is not None else uniform[1] * mbist[0] / uniform[0]}
+        drops = {"uniform traffic": uniform[1], "MBIST": mbist[1]}
         powers = {"uniform traffic": uniform[0], "MBIST": mbist[0]}
         larger = max(powers, key=powers.get)
         levels[level] = drops
@@ -777,7 +775,16 @@ def write_chains_without_pclk_lockups(path):
                 target.write(" ".join([fields[0], str(position)] + fields[2:]) + "\n")
 
 
+def write_dense_stop(path):
+    # the first outline's routed utilization (stop-full3)
+    report = json.loads(read_text("stop_signoff"))
+    report["figures"]["utilisation_pct"] = 47.29
+    with open(path, "w") as target:
+        json.dump(report, target)
+
+
 BREAKS = {"wide-channel": write_wide_channel, "all-slvt": write_all_slvt,
+          "dense-stop": write_dense_stop,
           "chains-without-counts": write_chains_without_counts,
           "chains-without-pclk-lockups": write_chains_without_pclk_lockups}
 

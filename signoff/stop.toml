@@ -1,13 +1,16 @@
 include = "signoff/stop.limits.toml"
 design = "designs/stop.json"
 
-# Power window: the uniform-traffic part of the workload run. The MBIST
-# workload is selected with -D power_workload=test=mbist -D power_from=mbist_start_ns
-# -D power_to=mbist_end_ns.
+# Power window: MBIST on all macros at once, the larger of the two workloads
+# that the specification names (every stop reads and writes its six macros each
+# cycle). The uniform-traffic window is measured in a run of its own with
+# -D power_workload=test=workload -D power_from=uniform_traffic_start_ns
+# -D power_to=uniform_traffic_end_ns.
 [vars]
-power_workload = "test=workload"
-power_from = "uniform_traffic_start_ns"
-power_to = "uniform_traffic_end_ns"
+power_workload = "test=mbist"
+power_from = "mbist_start_ns"
+power_to = "mbist_end_ns"
+stop_def = "build/stop/eco.def"
 
 [power]
 workload = "$power_workload"
@@ -16,7 +19,7 @@ to_ns = "$power_to"
 
 [files]
 synth = "build/stop/synth.v"
-def = "build/stop/final.def"
+def = "$stop_def"
 gds = "build/stop/final.gds"
 
 [[mode]]

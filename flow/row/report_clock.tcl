@@ -4,7 +4,7 @@ source flow/row/setup.tcl
 source flow/row/corners.tcl
 source flow/row/clock_report.tcl
 
-read_db $::env(STAGE_DIR)/final.odb
+read_db $::env(STAGE_DIR)/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

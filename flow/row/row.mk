@@ -217,8 +217,8 @@ $(ROW_DIR)/final.odb: $(ROW_DIR)/final.stamp
 # GDS: the row's DEF with the kit's cells and the stop's own GDS in each of its instances
 ROW_CELL_GDS := $(foreach vt,$(ROW_VT),$(ROW_PLATFORM)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 ROW_STOP_GDS := build/stop/final.gds
-$(ROW_DIR)/final.gds: $(ROW_DIR)/final.odb $(ROW_STOP_GDS) flow/row/gds.py
-	$(ROW_BACK_ENV) CELL_GDS="$(ROW_CELL_GDS)" $(GDS_MERGE) flow/row/gds.py $(ROW_DIR)/final.def $(ROW_STOP_GDS) $@.new \
+$(ROW_DIR)/final.gds: $(ROW_DIR)/eco.odb $(ROW_STOP_GDS) flow/row/gds.py
+	$(ROW_BACK_ENV) CELL_GDS="$(ROW_CELL_GDS)" $(GDS_MERGE) flow/row/gds.py $(ROW_DIR)/eco.def $(ROW_STOP_GDS) $@.new \
 	    > $(ROW_DIR)/gds.log 2>&1 || (tail -3 $(ROW_DIR)/gds.log; exit 1)
 	mv $@.new $@
 	cat $(ROW_DIR)/gds.log
@@ -238,8 +238,8 @@ signoff/row.scan_chains.txt: $(ROW_DIR)/place_global.odb
 
 # Picture of the routed row for the run record
 row-picture: runs/row-route.png
-runs/row-route.png: $(ROW_DIR)/final.odb flow/common/picture.tcl
-	$(ROW_BACK_ENV) PICTURE_DEF=$(ROW_DIR)/final.def PICTURE=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+runs/row-route.png: $(ROW_DIR)/eco.odb flow/common/picture.tcl
+	$(ROW_BACK_ENV) PICTURE_DEF=$(ROW_DIR)/eco.def PICTURE=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -threads 1 -exit flow/common/picture.tcl > $(ROW_DIR)/picture.log 2>&1
 
 # Whole sign-off of the final row
@@ -274,7 +274,7 @@ row-flat-timing: $(ROW_FLAT_REPORTS)
 
 # Insertion delay and skew of the final row: the stops' clock pins and the top's registers
 row-clock-report: $(ROW_DIR)/reports/clock_final.txt
-$(ROW_DIR)/reports/clock_final.txt: $(ROW_DIR)/final.odb flow/row/report_clock.tcl flow/row/clock_report.tcl
+$(ROW_DIR)/reports/clock_final.txt: $(ROW_DIR)/eco.odb flow/row/report_clock.tcl flow/row/clock_report.tcl
 	@mkdir -p $(@D)
 	$(ROW_BACK_ENV) $(TIMING) flow/row/report_clock.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	mv $@.log $@

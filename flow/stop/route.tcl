@@ -1,4 +1,4 @@
-# Stop routing: global route, detailed route on the signal layers, repair on extracted wires
+# Stop routing: global route and detailed route on the signal layers
 
 source flow/common/save.tcl
 source flow/common/report_cells.tcl
@@ -59,11 +59,6 @@ close $map
 # detailed route
 detailed_route -top_routing_layer $high -output_drc $reports/route_drc.rpt -verbose 1
 
-# repair on extracted wires: the placement estimate left fast-corner hold a few ps short
-set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -top_routing_layer $high]
-report_stage repaired
 puts "Router: [detailed_route_num_drvs] violations left"
 
 set antenna_faults [check_antennas -report_file $reports/antenna.rpt]

@@ -7,7 +7,7 @@ set corner [lindex $corners 0]
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-read_db $::env(STAGE_DIR)/final.odb
+read_db $::env(STAGE_DIR)/eco.odb
 
 # write_timing_model counts an input's driving cell into every arc it writes, so
 # the constraints are read with their set_driving_cell left out. The row drives

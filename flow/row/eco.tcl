@@ -1,0 +1,292 @@
+# Row ECO: repair on sign-off's extracted wires, aimed past its failing items, then an incremental route
+
+source flow/common/save.tcl
+source flow/common/report_cells.tcl
+source flow/stop/report_stage.tcl
+source flow/row/setup.tcl
+source flow/row/corners.tcl
+source flow/row/port_buffers.tcl
+
+read_db $::env(STAGE_DIR)/final.odb
+set ::clock_tree_built 1
+read_sdc -mode layout $::env(LAYOUT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] low high
+
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# As in routing, repair is kept off the tile ports' nets. They are freed again
+# before their wires are laid anew.
+set tile_nets [get_nets -of_objects [get_ports tile_*]]
+set_dont_touch $tile_nets
+
+# sign-off's items
+set items_file [open $::env(ECO_ITEMS)]
+set read_counts [dict create]
+set failing [dict create]
+foreach line [split [read $items_file] \n] {
+    if {[regexp {^# read (\S+) (\d+) (\d+)$} $line -> class count missed]} {
+        dict set read_counts $class [list $count $missed]
+    } elseif {$line ne "" && ![string match "#*" $line]} {
+        lassign [split $line \t] class mode corner value limit count detail
+        dict lappend failing $class [list $mode $corner $value $limit $count $detail]
+    }
+}
+close $items_file
+if {![dict exists $read_counts setup] || ![dict exists $read_counts hold]} {
+    error "$::env(ECO_ITEMS) has no count of setup and hold items"
+}
+
+proc failing_items {class} {
+    global failing
+    expr {[dict exists $failing $class] ? [dict get $failing $class] : {}}
+}
+
+# margins
+# The repair aims at the flow's own margins, and where sign-off saw an end
+# miss, that much further, so that a difference between its timing and this
+# session's does not leave the end short again.
+set setup_margin 5
+set hold_margin 10
+set modes {}
+foreach class {setup hold} {
+    foreach item [failing_items $class] {
+        lassign $item mode corner value
+        set miss [expr {int(ceil(-1000.0 * $value))}]
+        set ${class}_margin [expr {max([set ${class}_margin], [dict get {setup 5 hold 10} $class] + $miss)}]
+        if {$mode ni $modes} { lappend modes $mode }
+    }
+}
+set slew_margin 0
+set cap_margin 0
+if {[llength [failing_items slew]]} { set slew_margin 10 }
+if {[llength [failing_items capacitance]]} { set cap_margin 10 }
+foreach class {slew capacitance fanout} {
+    foreach item [failing_items $class] {
+        set mode [lindex $item 0]
+        if {$mode ni $modes} { lappend modes $mode }
+    }
+}
+
+# sign-off's parasitics, and each failing mode's constraints in a mode of its own
+set parasitics $::env(ECO_PARASITICS)
+set spef_files {slow SS.spef fast FF.spef}
+foreach corner $corners {
+    read_spef -corner $corner $parasitics/[dict get $spef_files $corner]
+}
+if {[llength $modes]} {
+    foreach corner $corners {
+        read_spef -name $corner $parasitics/[dict get $spef_files $corner]
+    }
+}
+set sdc_dir [file dirname $::env(LAYOUT_SDC)]
+foreach mode $modes {
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
+    foreach corner $corners {
+        set code [dict get {slow _SS_ fast _FF_ typical _TT_} $corner]
+        set liberty [lmap file $::env(CELL_LIBS) { string map [list _SS_ $code] $file }]
+        lappend liberty {*}[lmap file $::env(MACRO_LIBS) { string map [list ring_stop_slow.lib ring_stop_$corner.lib] $file }]
+        define_scene ${mode}_$corner -mode $mode -spef $corner -liberty $liberty
+    }
+}
+set_mode layout
+
+proc slack_lines {label} {
+    set lines {}
+    foreach scene [sta::scenes] {
+        foreach side {max min} name {setup hold} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            lappend lines [format "Slack %s %s %s: worst %.1f ps, total %.1f ps" $label [$scene name] $name $worst $total]
+        }
+    }
+    puts [join $lines \n]
+    return $lines
+}
+set slack_before [slack_lines signoff]
+
+# Cells by name with their master and place, nets by name with their pins, and the nets with a wire
+proc layout_state {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    set wired [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+        dict set nets [$net getName] [lsort $pins]
+        if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
+    }
+    list $cells $nets $wired
+}
+
+proc cell_changes {cells} {
+    set added 0
+    set resized 0
+    set present 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]} {
+            incr added
+        } else {
+            incr present
+            if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} { incr resized }
+        }
+    }
+    list $added [expr {[dict size $cells] - $present}] $resized
+}
+
+# edits
+remove_fillers
+lassign [layout_state] cells_before nets_before wired_before
+global_route -start_incremental
+
+set changes [dict create]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+dict set changes design [cell_changes $cells_before]
+repair_timing -setup -setup_margin $setup_margin
+dict set changes setup [cell_changes $cells_before]
+repair_timing -hold -hold_margin $hold_margin
+dict set changes hold [cell_changes $cells_before]
+if {[llength [failing_items port_buffers]]} {
+    buffer_bare_ports [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+}
+dict set changes ports [cell_changes $cells_before]
+unset_dont_touch $tile_nets
+
+# Only new and resized cells are legalized, so that the rest keep their wires.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
+
+# A net whose pins changed or moved loses its wire, and so does every port's
+# net. Each net that had a wire and now has none is then touched, so that the
+# incremental global route gives it guides. The repair also takes the wires off
+# nets that it tries and puts back (179 on the row). Port nets are routed anew
+# because the router tore up those next to its changes and laid 222 of the
+# row's no more, while it routes them clean from scratch.
+lassign [layout_state] cells_after nets_after
+set moved 0
+dict for {name state} $cells_after {
+    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 end] ne [lrange $state 1 end]} { incr moved }
+}
+set rerouted 0
+set port_nets 0
+set new_nets 0
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name]} {
+        incr new_nets
+        continue
+    }
+    set net [$block findNet $name]
+    set changed [expr {$pins ne [dict get $nets_before $name]}]
+    foreach pin $pins {
+        if {$changed} break
+        set inst [string range $pin 0 [string last / $pin]-1]
+        set changed [expr {[dict get $cells_before $inst] ne [dict get $cells_after $inst]}]
+    }
+    if {[llength [$net getBTerms]]} {
+        set changed 1
+        incr port_nets
+    }
+    if {$changed && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[$net getWire] ne "NULL" || ![dict exists $wired_before $name]} continue
+    foreach iterm [lrange [$net getITerms] 0 0] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr rerouted
+}
+puts "ECO: $moved cells moved, $rerouted nets to route again ($port_nets of ports), $new_nets new nets"
+
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -top_routing_layer $high -output_drc $reports/eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Router: $violations violations left"
+
+# fill and supply
+set fillers {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$flavour }
+}
+filler_placement $fillers
+check_placement
+global_connect
+set antenna_faults [check_antennas -report_file $reports/eco_antenna.rpt]
+puts "Antenna: $antenna_faults nets break the rules"
+save_stage eco
+write_verilog -remove_cells [list $tap_cell] $::env(STAGE_DIR)/eco.v
+
+# record
+set actions [dict create \
+    setup "repair_timing -setup, margin $setup_margin ps" \
+    hold "repair_timing -hold, margin $hold_margin ps" \
+    slew "repair_design, slew margin $slew_margin %" \
+    capacitance "repair_design, capacitance margin $cap_margin %" \
+    fanout "repair_design" \
+    port_buffers [expr {[llength [failing_items port_buffers]] ? "buffer at each bare port" : "none"}] \
+    clock "none: sizing and buffering do not mend pulse width or period"]
+set record [open $reports/eco.txt w]
+puts $record "ECO of $top on $::env(STAGE_DIR)/final.odb"
+puts $record "Items: $::env(ECO_ITEMS)"
+puts $record "Parasitics before the ECO: $parasitics (sign-off's)"
+puts $record "Modes timed: layout[join [lmap mode $modes { string cat ", " $mode }] {}]\n"
+puts $record [format "%-13s %5s %8s  %s" class read failing action]
+dict for {class counts} $read_counts {
+    lassign $counts count missed
+    set action [expr {[dict exists $actions $class] ? [dict get $actions $class] : "none"}]
+    puts $record [format "%-13s %5d %8d  %s" $class $count $missed $action]
+}
+puts $record "\nFailing items read:"
+if {![dict size $failing]} { puts $record "  none" }
+dict for {class items} $failing {
+    foreach item $items {
+        lassign $item mode corner value limit count detail
+        puts $record "  $class $mode $corner: $value (limit $limit), $count failing; $detail"
+    }
+}
+puts $record "\nCells changed, counted after each step (added, removed, resized since the start):"
+dict for {step counts} $changes {
+    puts $record [format "  %-8s %s" $step [join [lmap label {added removed resized} count $counts { string cat "$count $label" }] {, }]]
+}
+set added [llength [lmap name [dict keys $cells_after] { if {[dict exists $cells_before $name]} continue; set name }]]
+set removed [llength [lmap name [dict keys $cells_before] { if {[dict exists $cells_after $name]} continue; set name }]]
+set resized [llength [lmap name [dict keys $cells_after] {
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] eq [lindex [dict get $cells_after $name] 0]} continue
+    set name
+}]]
+puts $record "\nTotal: $added cells added, $removed removed, $resized resized, $moved moved by legalization"
+puts $record "Nets: $rerouted routed again ($port_nets of ports, the rest changed, moved or unwired by the repair), $new_nets new"
+puts $record "Router: $violations violations left; antenna: $antenna_faults nets break the rules"
+puts $record "\nBefore, on sign-off's parasitics:\n  [join $slack_before "\n  "]"
+if {$violations || $antenna_faults} {
+    close $record
+    error "the ECO's route leaves $violations violations and $antenna_faults antenna faults: see $reports/eco_drc.rpt"
+}
+
+# timing on extracted wires, after the databases, since extraction drops the router's patches
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/eco.spef
+read_spef $::env(STAGE_DIR)/eco.spef
+report_cells eco
+set slack_after [slack_lines eco]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts $record "After, extracted here (via resistance as in the rules, not as sign-off sets it):\n  [join $slack_after "\n  "]"
+close $record
