@@ -10,11 +10,14 @@ SIM_ROW_RTL_ONLY := $(filter-out rtl/stop/%,$(SIM_ROW_RTL))
 SIM_BENCH := $(call json_list,designs/row.json,["bench"]["files"])
 SIM_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("designs/row.json"))["bench"]["top"])')
 
-SIM_STOP_NETLIST ?= $(STOP_BUILD)/final.v
-SIM_ROW_NETLIST ?= build/row/final.v
+SIM_STOP_NETLIST ?= $(STOP_BUILD)/eco.v
+SIM_ROW_NETLIST ?= build/row/eco.v
 SIM_ROW_SYNTH ?= build/row/synth/ring_row.v
 SIM_STOP_CHAINS ?= signoff/stop.scan_chains.txt
 SIM_ROW_CHAINS ?= signoff/row.scan_chains.txt
+# Hand-off chain files, checked flop by flop in the shift when given (make handoff does)
+SIM_STOP_ORDER ?=
+SIM_ROW_ORDER ?=
 
 sim_run = SIMULATE='$(SIMULATE)' scripts/sim/run_sim.sh
 sim_list = printf '%s\n' $(2) > $(1)
@@ -35,7 +38,8 @@ sim-scan-stop:
 	@mkdir -p $(SIM_DIR)
 	$(sim_stop_cells)
 	python3 scripts/sim/scan_shift.py --netlist $(SIM_DIR)/stop_final.v --top ring_stop --chains $(SIM_STOP_CHAINS) \
-	    --scan-in west_scan_in --scan-out east_scan_out --clocks clk --output $(SIM_DIR)/scan_stop_tb.sv > $(SIM_DIR)/scan_stop_chains.txt
+	    --scan-in west_scan_in --scan-out east_scan_out --clocks clk $(if $(SIM_STOP_ORDER),--order $(SIM_STOP_ORDER)) \
+	    --output $(SIM_DIR)/scan_stop_tb.sv > $(SIM_DIR)/scan_stop_chains.txt
 	$(call sim_list,$(SIM_DIR)/scan_stop.f,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SIM_DIR)/stop_final.v $(SIM_DIR)/scan_stop_tb.sv)
 	$(sim_run) $(SIM_DIR)/scan_stop.log "SCAN PASS" "SCAN FAIL" \
 	    $(SIMULATE_FILES) $(SIM_DIR)/scan_stop.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $(SIMULATE_NETLIST) +seed=$(SIM_SEED)
@@ -46,7 +50,7 @@ sim-scan-row:
 	$(sim_row_cells)
 	python3 scripts/sim/scan_shift.py --netlist $(SIM_DIR)/row_final.v --top ring_row --chains $(SIM_ROW_CHAINS) \
 	    --scan-in scan_in --scan-out scan_out --clocks clk pclk tck \
-	    --stop-netlist $(SIM_DIR)/stop_final.v --stop-chains $(SIM_STOP_CHAINS) \
+	    --stop-netlist $(SIM_DIR)/stop_final.v --stop-chains $(SIM_STOP_CHAINS) $(if $(SIM_ROW_ORDER),--order $(SIM_ROW_ORDER)) \
 	    --output $(SIM_DIR)/scan_row_tb.sv > $(SIM_DIR)/scan_row_chains.txt
 	$(call sim_list,$(SIM_DIR)/scan_row.f,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SIM_DIR)/row_final.v $(SIM_DIR)/scan_row_tb.sv)
 	$(sim_run) $(SIM_DIR)/scan_row.log "SCAN PASS" "SCAN FAIL" \
