@@ -172,7 +172,7 @@ stop-route: $(STOP_BUILD)/route_detail.odb
 stop-final: $(STOP_BUILD)/final.odb
 stop-gds: $(STOP_BUILD)/final.gds
 stop-views: $(STOP_VIEW_FILES)
-stop: stop-place stop-cts stop-route stop-final stop-gds stop-views
+stop: stop-place stop-cts stop-route stop-final stop-eco stop-gds stop-views
 
 $(STOP_BUILD)/cts.odb: $(STOP_BUILD)/stamps/cts.md5 $(STOP_BUILD)/place_detail.odb
 	$(stop_env) $(LAYOUT) flow/stop/clock.tcl > $(STOP_BUILD)/logs/cts.log 2>&1 || { tail -5 $(STOP_BUILD)/logs/cts.log; false; }
@@ -186,12 +186,12 @@ $(STOP_BUILD)/final.odb: $(STOP_BUILD)/stamps/final.md5 $(STOP_BUILD)/route_deta
 	$(stop_env) $(LAYOUT) flow/stop/final.tcl > $(STOP_BUILD)/logs/final.log 2>&1 || { tail -5 $(STOP_BUILD)/logs/final.log; false; }
 	grep -h -E '^(Slack|Design area)' $(STOP_BUILD)/logs/final.log
 
-$(STOP_BUILD)/final.gds: $(STOP_BUILD)/stamps/gds.md5 $(STOP_BUILD)/final.odb
-	$(GDS_MERGE) flow/stop/gds.py $(STOP_BUILD)/final.def $@.new > $(STOP_BUILD)/logs/gds.log 2>&1 || { tail -3 $(STOP_BUILD)/logs/gds.log; false; }
+$(STOP_BUILD)/final.gds: $(STOP_BUILD)/stamps/gds.md5 $(STOP_BUILD)/eco.odb
+	$(GDS_MERGE) flow/stop/gds.py $(STOP_BUILD)/eco.def $@.new > $(STOP_BUILD)/logs/gds.log 2>&1 || { tail -3 $(STOP_BUILD)/logs/gds.log; false; }
 	mv $@.new $@
 
 # One session a corner, since a view written with several corners loaded gets the slow delays
-$(STOP_VIEWS)/$(STOP_TOP)_%.lib: $(STOP_BUILD)/stamps/views.md5 $(STOP_BUILD)/final.odb
+$(STOP_VIEWS)/$(STOP_TOP)_%.lib: $(STOP_BUILD)/stamps/views.md5 $(STOP_BUILD)/eco.odb
 	@mkdir -p $(@D)
 	$(stop_env) CORNERS=$* VIEWS_DIR=$(STOP_VIEWS) $(LAYOUT) flow/stop/views.tcl > $(STOP_BUILD)/logs/views_$*.log 2>&1 \
 	    || { tail -5 $(STOP_BUILD)/logs/views_$*.log; false; }
@@ -208,9 +208,9 @@ $(STOP_BUILD)/reports/modes_final_%.rpt: $(STOP_BUILD)/final.odb $(STOP_MODE_SCR
 
 # Pictures for the run record: the routed stop and the global-route congestion map
 stop-pictures: runs/stop-route.png runs/stop-congestion.png
-runs/stop-route.png: $(STOP_BUILD)/final.odb flow/common/picture.tcl
+runs/stop-route.png: $(STOP_BUILD)/eco.odb flow/common/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(STOP_BUILD)/final.def PICTURE=$@ PICTURE_RESOLUTION=0.28 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(STOP_BUILD)/eco.def PICTURE=$@ PICTURE_RESOLUTION=0.28 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -threads 1 -exit flow/common/picture.tcl > $(STOP_BUILD)/logs/picture_route.log 2>&1
 runs/stop-congestion.png: $(STOP_BUILD)/route_detail.odb flow/stop/congestion.py
 	@mkdir -p $(@D)
@@ -233,6 +233,8 @@ stop-signoff: $(STOP_BUILD)/final.gds
 # Row level
 
 include flow/row/row.mk
+include flow/row/views.mk
+include flow/eco.mk
 
 # ---------------------------------------------------------------------------
 # Protocol models, run outside CI
@@ -270,32 +272,36 @@ test-early-row: row-early
 # Sign-off: every level from the sources to GDS, then the sign-off command and
 # the project's own checks. Each step runs even when an earlier one fails.
 
-.PHONY: signoff
-SIGNOFF_STEPS := stop stop-signoff row-gds row-signoff row-flat-timing sim-netlist targets handoff
+.PHONY: signoff stop-traffic row-traffic stop-release row-release
+SIGNOFF_STEPS := stop stop-signoff stop-traffic row-gds row-signoff row-traffic row-flat-timing \
+	row-abstract row-view-compare row-abutment sim-netlist targets targets-selftest handoff \
+	stop-release row-release
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_STEPS)
 
+# IR at the uniform-traffic workload, beside the whole runs' MBIST window
+TRAFFIC_WINDOW := -D power_workload=test=workload -D power_from=uniform_traffic_start_ns -D power_to=uniform_traffic_end_ns
+stop-traffic:
+	signoff run signoff/stop.toml --only power,ir $(TRAFFIC_WINDOW) --out $(BUILD)/signoff/stop-traffic -j $(THREADS) \
+	    > $(STOP_BUILD)/reports/traffic.rpt 2>&1 || { tail -8 $(STOP_BUILD)/reports/traffic.rpt; false; }
+	tail -3 $(STOP_BUILD)/reports/traffic.rpt
+row-traffic:
+	signoff run signoff/row.toml --only power,ir $(TRAFFIC_WINDOW) --out $(BUILD)/signoff/row-traffic -j $(ROW_BACK_THREADS) \
+	    > $(ROW_DIR)/reports/traffic.rpt 2>&1 || { tail -8 $(ROW_DIR)/reports/traffic.rpt; false; }
+	tail -3 $(ROW_DIR)/reports/traffic.rpt
+
+# The release bars at both levels, on the same layouts
+stop-release:
+	signoff run signoff/stop.toml --release --out $(BUILD)/signoff/stop-release -j $(THREADS) \
+	    > $(STOP_BUILD)/reports/release.rpt 2>&1 || { tail -8 $(STOP_BUILD)/reports/release.rpt; false; }
+	tail -3 $(STOP_BUILD)/reports/release.rpt
+row-release:
+	signoff run signoff/row.toml --release --out $(BUILD)/signoff/row-release -j $(ROW_BACK_THREADS) \
+	    > $(ROW_DIR)/reports/release.rpt 2>&1 || { tail -8 $(ROW_DIR)/reports/release.rpt; false; }
+	tail -3 $(ROW_DIR)/reports/release.rpt
+
 # ---------------------------------------------------------------------------
-# Hand-off views for chip integration: GDS, LEF, Liberty, netlists, SPEF, SDC
-# and chain order of both levels. Netlists and SPEF are the ones that each
-# level's whole sign-off run wrote from the final layout.
+# Hand-off set for chip integration (scripts/handoff/handoff.mk)
 
-.PHONY: handoff
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_STOP_RUN ?= $(BUILD)/signoff/stop-full
-HANDOFF_ROW_RUN ?= $(BUILD)/signoff/row-full
-
-handoff:
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/stop $(HANDOFF_DIR)/row
-	cp $(STOP_BUILD)/final.gds $(HANDOFF_DIR)/stop/ring_stop.gds
-	cp $(STOP_BUILD)/views/ring_stop.lef $(STOP_BUILD)/views/ring_stop_*.lib $(HANDOFF_DIR)/stop/
-	cp $(HANDOFF_STOP_RUN)/layout/final.v $(HANDOFF_DIR)/stop/ring_stop.v
-	for corner in SS TT FF; do cp $(HANDOFF_STOP_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/stop/ring_stop_$$corner.spef; done
-	cp constraints/stop/*.sdc signoff/stop.scan_chains.txt $(HANDOFF_DIR)/stop/
-	cp $(ROW_DIR)/final.gds $(HANDOFF_DIR)/row/ring_row.gds
-	cp $(HANDOFF_ROW_RUN)/layout/final.v $(HANDOFF_DIR)/row/ring_row.v
-	for corner in SS TT FF; do cp $(HANDOFF_ROW_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/row/ring_row_$$corner.spef; done
-	cp constraints/row/*.sdc signoff/row.scan_chains.txt $(HANDOFF_DIR)/row/
-	ls -l $(HANDOFF_DIR)/stop $(HANDOFF_DIR)/row
+include scripts/handoff/handoff.mk
