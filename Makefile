@@ -273,12 +273,19 @@ test-early-row: row-early
 # the project's own checks. Each step runs even when an earlier one fails.
 
 .PHONY: signoff stop-traffic row-traffic stop-release row-release
-SIGNOFF_STEPS := stop stop-signoff stop-traffic row-gds row-signoff row-traffic row-flat-timing \
-	row-abstract row-view-compare row-abutment sim-netlist targets targets-selftest handoff \
-	stop-release row-release
+SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds row-signoff
+SIGNOFF_CHECK_STEPS := stop-traffic row-traffic row-flat-timing row-abstract row-view-compare row-abutment \
+	sim-netlist targets targets-selftest handoff
+SIGNOFF_RELEASE_STEPS := stop-release row-release
 
+# The layouts and whole runs first; then the release runs beside the other
+# checks, since neither builds anything that the other reads.
 signoff:
-	scripts/run_tests.sh $(SIGNOFF_STEPS)
+	@scripts/run_tests.sh $(SIGNOFF_LAYOUT_STEPS); layout=$$?; \
+	scripts/run_tests.sh $(SIGNOFF_RELEASE_STEPS) > $(BUILD)/signoff-release-steps.txt 2>&1 & release=$$!; \
+	scripts/run_tests.sh $(SIGNOFF_CHECK_STEPS); checks=$$?; \
+	wait $$release; released=$$?; cat $(BUILD)/signoff-release-steps.txt; \
+	test $$layout -eq 0 -a $$checks -eq 0 -a $$released -eq 0
 
 # IR at the uniform-traffic workload, beside the whole runs' MBIST window
 TRAFFIC_WINDOW := -D power_workload=test=workload -D power_from=uniform_traffic_start_ns -D power_to=uniform_traffic_end_ns

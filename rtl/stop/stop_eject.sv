@@ -66,10 +66,17 @@ module stop_eject #(
   // Pointer range
   // With DEPTH short of a power of two, head and tail have codes that no run
   // may reach. The equivalence proof leaves the reads at those codes free, so
-  // every simulation checks that they stay unused.
-  always_ff @(posedge clk) begin
-    pointer_range: assert (rst_n !== 1'b1 || (32'(head) < DEPTH && 32'(tail) < DEPTH))
-      else $error("ejection queue pointer out of range: head %0d, tail %0d", head, tail);
+  // every simulation checks that they stay unused, from the first reset on.
+  // The check is an initial process, so that synthesis builds nothing for it.
+  initial begin : pointer_check
+    bit reset_seen;
+    reset_seen = 1'b0;
+    forever begin
+      @(posedge clk);
+      reset_seen = reset_seen | (rst_n === 1'b0);
+      pointer_range: assert (!reset_seen || rst_n !== 1'b1 || (32'(head) < DEPTH && 32'(tail) < DEPTH))
+        else $error("ejection queue pointer out of range: head %0d, tail %0d", head, tail);
+    end
   end
 
   // Entries taken or promised
