@@ -5,8 +5,9 @@ The plan of the ring row was reviewed before design work began, working from
 the requirements and the plan alone. Each finding below is a case that fails
 under the plan as it stood, with the fix that the plan now carries. Rows R1
 to R12 come from the review of the first plan and R13 to R18 from the review
-of the revised plan. Rows from R19 on were found while the specification was
-written. No requirement was eased.
+of the revised plan. Rows R19 to R21 were found while the specification was
+written. Rows C1 to C5 were found on the routed design and its checks, and
+H1 to H5 in preparing the hand-off to the chip. No requirement was eased.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -200,7 +201,7 @@ Testbench runs are named by their ``+test=`` argument.
        busy rises, so busy masks done when the start stops being pending.
      - ``test=mbist`` (back-to-back runs, status read during each run);
        no directed test issues the start in each TCK cycle around the end of
-       a run yet
+       a run
    * - R20
      - Software reads STATUS.stop_empty row by row. A flit that crosses from
        an unread row into a row already read escapes the drain check, stops
@@ -226,3 +227,104 @@ Testbench runs are named by their ``+test=`` argument.
        slowest clock it clears plus a quarter: 200 ns, 50 ns and 200 ns.
      - ``test=resets`` (each reset at its minimum length, in each phase of
        the other clocks)
+   * - C1
+     - A lockup latch on the wrong edge, or one missing where a chain
+       changes clock, passed every timing check. Shift and capture dropped
+       hold between ``clk``, ``pclk`` and ``tck`` as if they were
+       asynchronous, and ignored that the clk registers see the edge about
+       336 ps after the pin (row-02) while the pclk and tck trees take 70 to
+       86 ps (row-01).
+       ``scan_en`` was never timed.
+     - high
+     - In shift and capture the tester drives the three clocks from one
+       clock on the same edge, and the constraints time them as one clock
+       with no exception between them. The row's clock stage delays the
+       pclk and tck trees at their roots to within 8 ps of the top's clk
+       registers, the layout constraints keep the crossing bound with its
+       hold check, and every scan path that changes clock passes a lockup
+       latch. ``scan_en`` is left free in capture at both levels and timed
+       against the tester's cycle.
+     - the flat timing script's lockup lines (192 latches, shift, SS and
+       FF) and its ``scan_en`` lines (capture); sign-off's slack in shift
+       and capture
+   * - C2
+     - IR drop was judged at the uniform-traffic workload, but at the stop
+       MBIST draws more (26.9 mW in targets-ir-stop-mbist against 20.2 mW in
+       stop-full3), so the limit at the larger
+       workload went unchecked.
+     - medium
+     - Both sign-off configurations take their power from the MBIST window
+       of the testbench, and the row counts each stop at its MBIST power.
+       The uniform-traffic window is a run of its own.
+     - the MBIST power window in both configurations; the uniform-traffic
+       run
+   * - C3
+     - The routed stop reached 47.3% (stop-full3) against the specified 46%,
+       and the
+       utilization check passed anything up to 50%.
+     - medium
+     - The check holds the routed stop to 46% within half a point. The
+       outline was fitted again from the routed content (4,448 um2 / 0.46),
+       a core of 69.552 x 139.050 um, and the row follows from it.
+     - the targets script's utilization line (seen failing on 47.3%)
+   * - C4
+     - There was no ECO stage. The last fixes ran inside the routing script,
+       with a command of the layout tool's own and its own extraction, not
+       against sign-off's parasitics and modes.
+     - medium
+     - An ECO stage on the routed, filled database reads sign-off's failing
+       items by class and repairs setup, hold, slew, capacitance, fanout and
+       bare ports against sign-off's parasitics and each failing mode's SDC,
+       with incremental routing. The GDS, the views and sign-off take its
+       layout.
+     - the ECO record of each level
+   * - C5
+     - The ejection queue reads ``entry[head]`` with a 4-bit head and 12
+       entries. Four codes of head and tail are never reached, and the
+       equivalence proof needed them left free (dont_care) without anything
+       that showed they stay unused.
+     - low
+     - No logic change. An immediate assertion (``pointer_range``) checks in
+       every simulation that head and tail stay below ``EJECT_DEPTH``.
+     - the assertion, in every testbench run
+   * - H1
+     - The chip had no LEF or Liberty view of the row, so it could not place
+       the row, time the ring between rows or plan its bumps.
+     - high
+     - The row's views stage writes an abstract LEF (signal pins, M1 to M7
+       obstructions, supply pins with the M8 and M9 straps and one bump site
+       per bump) and Liberty at SS, TT and FF for functional mode, with the
+       derates and uncertainty stated. The bump grid across abutted rows is
+       an open item.
+     - the comparison of the Liberty with flat timing, and the abutment of
+       two rows from LEF and Liberty alone
+   * - H2
+     - The hand-off SDC sourced sign-off's helper script, so the chip could
+       not read it.
+     - medium
+     - One self-contained SDC a level and mode is written from the final
+       layout, with port delays as numbers against a register clock pin and
+       every exception with its reason.
+     - ``check_sdc.tcl``: each SDC in a fresh session with netlist, Liberty
+       and SPEF only, slack beside sign-off's
+   * - H3
+     - The chain order was not handed off in a documented format, so a
+       tester program could not be written from it.
+     - medium
+     - Each level's chain file is generated from the final netlist, in the
+       format of "Integrating the ring row", section Chain files.
+     - the chain check in the scan shift simulation of the hand-off
+   * - H4
+     - ``make handoff`` only copied files, with no record of which layout,
+       run or commit they came from.
+     - medium
+     - ``make handoff`` writes both levels' views afresh and a manifest with
+       each file's MD5 and size, the commit and the sign-off runs.
+     - the manifest
+   * - H5
+     - The documents still carried plan-time text: figures not yet run, a
+       row of 618 by 156 um and chains of about 1,700 flops.
+     - low
+     - The documents describe the final design, and each measured figure
+       names its run.
+     - no automatic check

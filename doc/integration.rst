@@ -1,36 +1,51 @@
 Integrating the ring row
 ========================
 
-The ring row is a hard block of about 618 by 156 um that carries one of the
+The ring row is a hard block of 633.096 by 159.030 um that carries one of the
 eight rows of the express-ring fabric. Eight rows abut in a chain, east edge
 to west edge, and the east edge of the last row is wired back to the west
 edge of the first, so the 64 stops form one ring. Each row also has eight
 tile ports on its north edge and its APB, TAP, scan, clock and reset pins on
 its south edge. Ports and registers are specified in "Interfaces of the ring
-row", and the design in "Ring row specification".
+row", and the design and its outline in "Ring row specification".
 
 Abutment of rows
 ----------------
 
-The ring ports (``ring_west_*`` and ``ring_east_*``) stand at the same
-heights on both edges, so two rows meet pin to pin. Every lane and credit
-wire has one retiming register at each row end, beside the pin, so a row
-adds one cycle at each end and the wire between two rows is a plain
-register-to-register path.
+The ring ports (``ring_west_*`` and ``ring_east_*``) are on M4 at the same
+heights on both edges, so two rows placed edge to edge join every lane and
+credit wire by abutment, with no wire of the chip's between them. Every lane
+and credit wire has one retiming register at each row end, in the 12.096 um
+end column beside the pin. The two end columns of neighbouring rows form a
+channel of 24.2 um between the last stop of one row and the first stop of the
+next, and the path across it runs from a retiming register in one row to a
+retiming register in the other.
 
-Each ring port is budgeted at 380 ps, the share of the 943 ps period that the
-row on the other side may take. A row therefore uses at most 943 - 380 - 28
-= 535 ps from its clock pin to a ring output, and the same from a ring input
-to its capturing register. Two abutted rows meet if one row's output time,
-the wire between them, the other row's input time and the skew between the
-two rows' ``clk`` pins add up to no more than 915 ps. Take the output and
-input times from the rows' Liberty views.
+Each side of that path is budgeted at 380 ps, counted from the row's mean
+register arrival of ``clk``, so a row uses at most 380 ps from its clock to a
+ring output and 380 ps from a ring input to its capturing register. Two rows
+meet when the sender's share, the receiver's share and the skew between the
+two rows' ``clk`` pins add up to no more than the 915 ps that the 943 ps
+period leaves after 28 ps of setup uncertainty. Take both shares from the
+rows' Liberty views.
+
+The abutment check places two rows from their LEF and Liberty alone. In the
+release run (release-1) all 660 ring links (645 lane wires and 15 credit and
+ready wires) met on one layer, with these results.
+
+========== ================== ================== ==========================
+group      setup slack, SS    hold slack, FF     shares of 380 ps, SS
+========== ================== ================== ==========================
+lanes      400 ps             101 ps             sender 194, receiver 321 ps
+credits    503 ps             78 ps
+========== ================== ================== ==========================
 
 The credit loop across a row end is 18 cycles at most, against 32 entries
-per channel. Each pair of registers added between rows (one on the lanes, one
-on the credits) adds two cycles to that loop and to the MBIST quiet window's
-worst case of 16 cycles. Up to seven pairs keep the loop within 32 entries,
-so the reset credit limit still sustains one flit per cycle.
+per channel. Each pair of registers that the chip adds between rows (one on
+the lanes, one on the credits) adds two cycles to that loop and to the MBIST
+quiet window's worst case of 16 cycles. Up to seven pairs keep the loop
+within 32 entries, so the reset credit limit still sustains one flit per
+cycle.
 
 The node IDs are not fixed in the block. Software writes NODE_i of row ``r``
 with node ``8r + i`` and the promotion threshold. The dateline between nodes
@@ -39,51 +54,60 @@ with node ``8r + i`` and the promotion threshold. The dateline between nodes
 Tile ports
 ----------
 
-Each stop has its tile ports on the north edge above it, and they pass
+Each stop has its tile ports on M5 on the north edge above it, and they pass
 straight to flops in the stop. Inputs and outputs are budgeted at 470 ps.
 The tile must return every ejection credit within a bounded time, keep each
 packet to at most 32 flits and never longer than ``tile_inject_limit`` when
 the packet starts, and start no packet while ``tile_inject_ready`` is low.
 The fabric relies on these for freedom from deadlock.
 
-APB, TAP and scan
------------------
+APB and TAP
+-----------
 
 ============= ========== ================ ====================================
 interface     clock      budget           notes
 ============= ========== ================ ====================================
 APB           pclk       4.5 ns           APB3, 12-bit address, 32-bit data
 TAP           tck        40% of period    IEEE 1149.1, TDO on the falling edge
-scan          each       40% of period    16 chains, ``scan_en``,
-                                          ``scan_mode``
+scan          all three  40% of 10 ns     see Scan test
 ============= ========== ================ ====================================
 
-In the scan modes all three clock pins run at 10 ns and every port is held to
-40% of that period. Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and
-outputs to carry 10 fF. The sixteen chains each run through the top and all
-eight stops, with lockup latches at every partition crossing and clock domain
-change, so chains of several rows can be joined end to end. ``scan_mode``
-holds the TAP in reset.
+Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and outputs to carry
+10 fF. Budgets count from the mean register arrival of the port's clock.
 
 Clocks and resets
 -----------------
 
-``clk`` (1.06 GHz), ``pclk`` (100 MHz) and ``tck`` (25 MHz) are asynchronous
-to each other. ``clk`` enters at the centre of the south edge, and the row's
-insertion delay is in its Liberty view. The chip's tree must drive the
-``clk`` pins of neighbouring rows in phase within the skew that the abutment
-budget above allows.
+======== ================== ===========================================
+clock    func and mbist     shift and capture
+======== ================== ===========================================
+clk      943 ps (1.06 GHz)  10 ns, from the tester clock
+pclk     10 ns              10 ns, the same clock and edge as clk
+tck      40 ns              10 ns, the same clock and edge as clk
+======== ================== ===========================================
 
-The three resets are asynchronous inputs, each active low. Their minimum
-lengths are in "Interfaces of the ring row", section Resets. ``pclk`` must
-run during ``rst_n`` and ``apb_presetn``. TCK may be stopped during any
-reset.
+In functional use the three clocks are asynchronous to each other. ``clk``
+enters at the centre of the south edge. The row's insertion delay to its
+registers is in its Liberty view (335.9 ps at SS in row-02). The chip's tree
+must drive the ``clk`` pins of neighbouring rows in phase, within the skew
+that the abutment slacks above allow.
 
-Reset sequencing. ``rst_n`` is a reset of the whole fabric, and every row and
-every tile must take it together. Rows and tiles may leave it a few cycles
-apart, because each link's ``ready`` stays low until the receiver is out of
-reset and configured. Resetting one row alone while traffic runs loses flits
-and is not supported.
+The three resets are asynchronous inputs, each active low, and each must be
+held for at least its minimum length.
+
+================= =========== ============================================
+reset             min. length clock that must run
+================= =========== ============================================
+``rst_n``         200 ns      ``pclk``
+``apb_presetn``   50 ns       ``pclk``
+``tap_trst_n``    200 ns      none, TCK may be stopped
+================= =========== ============================================
+
+``rst_n`` is a reset of the whole fabric, and every row and every tile must
+take it together. Rows and tiles may leave it a few cycles apart, because
+each link's ``ready`` stays low until the receiver is out of reset and
+configured. Resetting one row alone while traffic runs loses flits and is
+not supported.
 
 APB registers survive ``rst_n``, so configuration may be written while it is
 asserted. At release the row loads every shadow from them, and
@@ -92,6 +116,97 @@ STATUS.config_loaded rises. A typical bring-up is:
 1. release ``rst_n`` to all rows and tiles,
 2. write NODE_i and LIMITS in every row,
 3. set CTRL.ring_enable and CTRL.inject_enable in every row.
+
+Supplies and bumps
+------------------
+
+The row takes VDD and VSS through bumps only. Its top two layers form a mesh
+of 1.6 um straps at a seventh of the 50 um bump pitch, M8 along the row and
+M9 across it, with the VDD straps centred on the VDD bumps and the VSS
+straps half a mesh pitch away, so that three straps of its own net run under
+every pad. VDD bumps stand on a 50 um grid from (25, 25) um, and VSS bumps on
+the same grid from the row's origin, 39 VDD and 52 VSS bumps in all, each with
+a 16 um pad. The LEF gives every M8 and M9 strap as part of its supply pin and
+one bump site per bump, the M9 of its own net under the pad.
+
+The row's IR figures are measured from ideal sources at the bumps, so the
+drop in the bumps, the package and the chip's grid comes on top of them.
+
+The bump grid does not continue across an abutment, because the row is not a
+multiple of the bump pitch. A row's last VSS column stands at x = 600 um and
+the next row's first at its own x = 0, 33.1 um further on, and the next
+row's edge VSS bumps come within about 26 um of the last VDD bumps of the
+row to their west, against 35 um inside a row. The VSS pads on each row's
+west and south edges also lie half outside the row, the west ones over the
+neighbouring row. This is open: either the chip's bump plan places the rows'
+bump grids, or the row's bump anchor must move so that the grids of abutted
+rows line up.
+
+Scan test
+---------
+
+``scan_mode`` is held high for the whole test, which holds the TAP in reset
+and replaces every reset synchronizer's output by its reset pin, so the
+tester drives ``rst_n``, ``apb_presetn`` and ``tap_trst_n`` directly and holds
+them released while it shifts. The tester drives ``clk``, ``pclk`` and
+``tck`` from one clock at 10 ns, rising on the same edge on all three pins.
+
+* Shift: ``scan_en`` high, one bit into all 16 chains at once on each pulse.
+  The longest chain takes 2,254 pulses.
+* Capture: ``scan_en`` low, one pulse on all three clocks together.
+* ``scan_en`` changes 4 ns (40%) after the edge, in the cycle before each
+  capture pulse and before the first shift pulse after it. Its tree reaches
+  about 36,000 scan enables and the clock gates before the next edge.
+* Every other input is driven 4 ns after the edge, and every output is
+  valid 4 ns before the next edge.
+
+Each chain runs from ``scan_in[k]`` through the west column, the eight stops
+from west to east, the east column and the strip to ``scan_out[k]``, and
+holds 2,253 or 2,254 scan flops and 12 lockup latches: one at the end of
+each stop's segment, and one after each of the west column, the east
+column, the strip's pclk run and its tck run, ahead of the strip's clk run. A lockup latch is open
+while its clock is low, so it gives the next flop half a cycle of hold. A
+chain can therefore be joined to the same chain of another row end to end.
+The kit's scan flop has only an inverted output, so the polarity alternates
+along a chain, and the chain file gives it at every cell and at the scan-out.
+
+Chain files
+-----------
+
+Each level's chain file (``ring_row.scan_chains.txt`` and
+``ring_stop.scan_chains.txt``) lists its scan chains in shift order. It is
+generated from the final netlist and the flow's chain order, with every link
+traced in the netlist, and the scan shift simulation of the hand-off checks
+every listed flop. Lines that start with ``#`` are comments. Each chain
+starts with a header line and then lists one cell a line from the scan-in
+side, for example::
+
+   chain 0 in scan_in[0] out scan_out[0] length 2254 sense_out +
+   43 u_stop_0/u_control.event_arrival$_SDFF_PP0_ SDFHx1_ASAP7_75t_R clk rise + partition
+
+``length`` counts scan flops only, and ``sense_out`` is the polarity at the
+scan-out. The columns of a cell line are these.
+
+========== ==================================================================
+column     meaning
+========== ==================================================================
+BIT        place from the scan-in side, 1 to ``length``. A lockup latch
+           holds no bit and shows ``-``.
+INSTANCE   instance path without escape backslashes, ``u_stop_N/...`` inside
+           a stop
+CELL       library cell
+CLOCK      clock port of the row (or the stop) that clocks the cell
+EDGE       ``rise`` or ``fall`` for a flop, ``low`` or ``high`` (the open
+           phase) for a latch
+SENSE      ``+`` where the cell's scan input carries the scan-in value,
+           ``-`` where it carries its complement
+MARKS      ``lockup`` for a lockup latch, ``partition`` on the first cell
+           after a change of partition, ``domain`` on the first cell after a
+           change of clock
+========== ==================================================================
+
+The stop's file has 16 chains of 257 or 258 flops from ``west_scan_in[k]``
+to ``east_scan_out[k]``, each ending in a lockup latch.
 
 Drain and MBIST
 ---------------
@@ -107,38 +222,65 @@ because a row with its ring enable clear cannot drain. The procedure is:
 3. clear CTRL.ring_enable in the row to be tested,
 4. load MBIST_START on the row's TAP and pass Update-DR,
 5. poll MBIST_STAT on the TAP, or MBIST_STATUS on APB, until done is 1,
-   then read the 48 fail flags,
+   then read the 48 fail flags (MBIST_STAT bits 1 to 48, or MBIST_FAIL_LO
+   and MBIST_FAIL_HI),
 6. set CTRL.ring_enable and CTRL.inject_enable again.
 
-A run takes about 4.2 us after the row has been quiet for 64 clk cycles. No
-reset is needed afterwards. If busy stays high for more than 10 us, a flit
-is still in the row. Set the ring enable in every row,
+A run takes 4,480 operations, about 4.2 us, after the row has been quiet for
+64 clk cycles. No reset is needed afterwards. If busy stays high for more
+than 10 us, a flit is still in the row. Set the ring enable in every row,
 wait for empty again and clear it, and the pending run then starts.
 
-Deliverables
-------------
+Hand-off
+--------
 
-================ ============ =================================================
-view             levels       contents
-================ ============ =================================================
-GDS              row, stop    the routed layout, with the stop placed eight
-                              times in the row
-LEF              row, stop    abstracts with pins and blockages
-Liberty          row, stop    timing views at the slow and fast corners
-netlist          row, stop    scan-inserted netlists with the chain order
-SPEF             row, stop    parasitics of the final layout
-SDC              row, stop    one file for each mode: ``func``, ``mbist``,
-                              ``shift``, ``capture``
-================ ============ =================================================
+``make handoff`` writes ``build/handoff/stop`` and ``build/handoff/row``
+afresh from the final layouts, after the ECO stage, and the sign-off run of
+each level.
 
-The Makefile builds every view from a clean checkout.
+============================================ ==================================
+file (row; the stop's are alike)             contents
+============================================ ==================================
+``ring_row.gds``                             the routed layout, with the stop
+                                             placed eight times
+``ring_row.lef``                             abstract: signal pins on their
+                                             edges and layers, obstructions on
+                                             M1 to M7 over the die, supply pins
+                                             with the M8 and M9 straps and the
+                                             bump sites
+``ring_row_{slow,typical,fast}.lib``         Liberty at SS, TT and FF,
+                                             functional mode
+``ring_row.v``                               the final netlist
+``ring_row_{SS,TT,FF}.spef``                 parasitics of the final layout
+``ring_row_{func,mbist,shift,capture}.sdc``  one self-contained SDC a mode
+``ring_row.scan_chains.txt``                 chain order, in the format above
+``manifest.txt``                             MD5 and size of every file, the
+                                             commit and the sign-off runs that
+                                             made them
+============================================ ==================================
 
-What is not yet delivered
--------------------------
+Each SDC holds the clocks, uncertainty, derates, case analysis and port
+delays as plain numbers, with ``-reference_pin`` on a register clock pin,
+and every exception with its reason. It needs no script of the project's.
+Each one is read again in a fresh timer session with only the netlist,
+Liberty and SPEF, and its slack is recorded beside sign-off's in
+``check/sdc_check.txt``. The scan shift simulation of the handed-off
+netlists checks both chain files.
 
-The design is not signed off. No view above has been released yet, and the
-layout results that exist come from runs recorded under runs/, where each
-record names what was run and what failed. Figures that rest on the macro's
-typical-only timing and power view are estimates. Until the row signs off in
-every mode and the MBIST and scan shift simulations pass on the final
-netlist, every view is a working copy and may change.
+Limits of the views
+-------------------
+
+* The row's Liberty is for functional mode only (``scan_mode`` and
+  ``scan_en`` at 0, neither with an arc). Scan and MBIST timing of the row
+  comes from its SDC for those modes with the netlist and SPEF.
+* Setup and hold arcs carry the SDC's 5% derates. Clock-to-output arcs carry
+  no derate, and no arc includes clock uncertainty, so the chip applies its
+  own derates and uncertainty to the row as to its own cells.
+* Against flat timing of the row in the release run (release-1), the
+  Liberty's setup requirements are 3 to 5 ps pessimistic, its hold
+  requirements 3 to 10 ps optimistic, and its clock-to-output delays within
+  6 ps. The chip should
+  therefore time the row's inputs with 10 ps of hold margin of its own.
+* ``fakeregfile_64x64`` has a typical view only. Every macro path and the
+  macro power, and with it the IR drop, are estimates. Macro cells carry
+  twice the usual derate at every corner.

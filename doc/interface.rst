@@ -411,3 +411,20 @@ shadows and traffic as they were, and reads of the read-write registers
 show reset values until software writes again (STATUS shows live values). A clk reset alone reloads every shadow from the APB
 registers before ``cfg_ring_enable`` rises. A TAP reset never starts MBIST.
 No port accepts a transfer while the logic behind it is in reset.
+
+Scan
+----
+
+``scan_mode`` and ``scan_en`` are 0 in functional use. ``scan_mode`` high
+selects scan test. It holds the TAP in reset and replaces the output of every
+reset synchronizer by its reset pin, so ``rst_n``, ``apb_presetn`` and
+``tap_trst_n`` act directly on the flops that they clear. While ``scan_en``
+is high, every scan flop takes its scan input at its clock edge, so chain
+``k`` shifts from ``scan_in[k]`` to ``scan_out[k]`` one place a cycle. While
+``scan_en`` is low, a clock pulse captures the functional next state. The
+stop's chains run from ``west_scan_in[k]`` to ``east_scan_out[k]`` in the
+same way.
+
+Each level's chain file gives its chains in shift order, their lengths and
+the polarity at every cell. The file format and the tester's timing are in
+"Integrating the ring row", sections Chain files and Scan test.

@@ -16,17 +16,19 @@ the row. It holds the APB registers on their own clock, an IEEE 1149.1 TAP,
 the MBIST sequencer for the row's 48 macros, the flit counters, the
 configuration shadows and a retiming register on every lane at both row ends.
 
-============= ============= ================================ ==========================
-level         module        instances                        estimate
-============= ============= ================================ ==========================
-stop          ``ring_stop`` ``u_stop_0`` to ``u_stop_7``     22,000 cells, 6 macros
-row           ``ring_row``  top                              12,000 cells of top logic,
-                                                             48 macros in all
-============= ============= ================================ ==========================
+============= ============= ============================ ========================== ==================
+level         module        instances                    estimate                   synthesized
+============= ============= ============================ ========================== ==================
+stop          ``ring_stop`` ``u_stop_0`` to ``u_stop_7`` 22,000 cells, 6 macros     15,528 cells
+                                                                                    (stop-full3)
+row           ``ring_row``  top                          12,000 cells of top logic, 9,199 cells of top
+                                                         48 macros in all           logic (row-full3)
+============= ============= ============================ ========================== ==================
 
 The stop's one sizing parameter is the ejection queue depth ``EJECT_DEPTH``
-(8 planned, 4 to 12 accepted). It is fixed once the first synthesis has
-counted cells, because it moves the cell count more than anything else.
+(4 to 12 accepted), which moves the cell count more than anything else. The
+first synthesis came out below the estimate at every accepted depth
+(stop-00), so the depth is 12, the largest accepted value.
 
 Every port, register and reset is specified in the companion document
 "Interfaces of the ring row". This specification gives the structure behind
@@ -94,6 +96,12 @@ ejection queue    ``EJECT_DEPTH`` entries of 129 bits in flops, and its output
 MBIST interface   port muxes on every macro, a 64-bit comparator and a sticky
                   fail flag for each macro
 ================= ===========================================================
+
+The ejection queue's head and tail are 4-bit pointers over 12 entries, so
+four codes of each are never reached. The equivalence proof leaves a read at
+those codes free, so an immediate assertion in ``stop_eject``
+(``pointer_range``) checks in every simulation that head and tail stay below
+``EJECT_DEPTH``.
 
 The allocator never waits for macro data. It reads the route and tail of the
 entry at each buffer's read pointer from the flops beside the buffer, so a
@@ -257,10 +265,10 @@ structure of signature analyzer"). We use comparators instead. The March
 data is known at every read, so each macro's pass or fail comes directly from
 its comparison, there is no signature to precompute for each background, and
 the per-macro sticky flag is exactly what the TAP and APB must report. A
-shared signature would tell only that some macro failed. We also expect the
-macros' own access energy, about 2.9 mW each during MBIST, to dominate the
-MBIST workload, so a saving in the compactor's clock activity would hardly
-move it (see Power).
+shared signature would tell only that some macro failed. The macros' own
+access energy, about 2.9 mW each during MBIST, dominates the MBIST workload,
+so a saving in the compactor's clock activity would hardly move it (see
+Power).
 
 Start condition
 ~~~~~~~~~~~~~~~
@@ -374,11 +382,13 @@ pclk     pclk   10 ns                10 ns
 tck      tck    40 ns                10 ns
 ======== ====== ==================== =====================
 
-The three clocks are asynchronous to each other. Uncertainty is 28 ps for
-setup and 8 ps for hold on every clock in every mode. Every crossing uses one
-of the schemes below, and each data crossing is bounded with ``set_max_delay
--ignore_clock_latency`` of one clk period (0.943 ns) and ``set_false_path
--hold``, so held data always settles before its qualifier is seen.
+In ``func`` and ``mbist`` the three clocks are asynchronous to each other.
+Uncertainty is 28 ps for setup and 8 ps for hold on every clock in every
+mode. Every crossing uses one of the schemes below. In the functional modes
+each pair of clocks is bounded with ``set_max_delay -ignore_clock_latency``
+of one clk period (0.943 ns), so held data always settles before its
+qualifier is seen, and its hold check is dropped with ``set_false_path
+-hold``, because the launching and capturing edges are unrelated.
 
 ======== ======== ============================= ==============================
 from     to       signals                       scheme
@@ -410,6 +420,37 @@ A reset of the sending side changes its toggle with no request behind it, so
 the clk side must follow that change rather than act on it. Every clk
 receiver copies the other side's toggle without acting while either side is
 in reset, and for two cycles after, which we call its hold window.
+
+Scan clocking
+~~~~~~~~~~~~~
+
+In shift and capture the tester drives ``clk``, ``pclk`` and ``tck`` from
+one clock at 10 ns, all three rising on the same edge. Shift pulses them
+together in every cycle, and capture pulses all three together once. The
+paths between the domains are then paths of one clock, and the scan modes
+time them so, with no exception between the three clocks. They are real
+paths in both modes: a chain that changes clock passes from a register of
+one domain into one of another, and a capture pulse clocks every crossing at
+once.
+
+Such a path holds only if both ends see the edge at nearly the same time.
+The clk trunk spans the row, so the top's clk registers see the edge about
+336 ps after the pin at the slow corner (row-02), while the pclk and tck
+trees alone take 70 to 86 ps (row-01). The row's clock stage therefore puts
+buffers ahead of the pclk and tck roots, one at a time, until the mean
+arrival at their registers is within 8 ps of that of the top's clk registers
+at the slow corner. The release run took 12 buffers on pclk and 13 on tck.
+The layout constraints keep the functional bound on each crossing together
+with its hold check, so that the flow's hold repair pads the cross-domain
+hold that the scan modes need. Every scan path that changes clock also goes
+through a lockup latch (see Test).
+
+``scan_en`` is left free in capture at both levels, so its tree from the pin
+to about 36,000 scan enables and the clock gates is timed against the
+tester's cycle. The tester changes it 4 ns (40%) into the cycle before a
+capture pulse and before the first shift pulse after it. The row's capture
+constraints give it that input delay, and the stop's add 300 ps for the
+row's own tree from its pin to the stop's.
 
 Resets
 ~~~~~~
@@ -487,15 +528,17 @@ mode        clocks       held by case analysis
 ``func``    functional   ``scan_mode`` 0, ``scan_en`` 0
 ``mbist``   functional   ``scan_mode`` 0, ``scan_en`` 0, the MBIST-active
                          register 1
-``shift``   all 10 ns    ``scan_mode`` 1, ``scan_en`` 1
-``capture`` all 10 ns    ``scan_mode`` 1, ``scan_en`` 0
+``shift``   one, 10 ns   ``scan_mode`` 1, ``scan_en`` 1
+``capture`` one, 10 ns   ``scan_mode`` 1 (``scan_en`` left free)
 =========== ============ ======================================================
 
 Both levels are timed in all four modes. In ``mbist`` the macros' inputs come
 from the MBIST bus, so the functional paths into the macros drop out and the
 MBIST bus, comparators and flag paths are timed at full rate. In ``func`` the
 MBIST-active register is left free, which times both sets of paths. In the
-scan modes every port is held to 40% of 10 ns.
+scan modes the three clocks are one, as described in Scan clocking, and every
+port is held to 40% of 10 ns. Capture leaves ``scan_en`` free, which times
+its tree and the shift paths as well.
 
 Floorplan
 ---------
@@ -503,18 +546,30 @@ Floorplan
 Stop
 ~~~~
 
-The stop is a rectangle twice as tall as wide at 46% utilization, because the
-lanes, not the cells, set its size. Cell area grows 8 to 24% from the scan
-netlist to the routed design, so we size the core as
+The stop is a rectangle twice as tall as wide, and its routed content fills
+46% of the core, within half a point either way. The lanes, not the cells,
+set its size. The outline is fitted to what the routed stop holds:
 
-   core area = (1.15 x synthesized cell area + 1,404 um2) / 0.46
+   core area = (routed cell area + 1,404 um2 + tap area) / 0.46
 
-where 1,404 um2 is the six macros (8.36 by 28 um each). Until the first
-synthesis we take the 22,000-cell estimate at an assumed average ASAP7 cell
-area of 0.12 um2 (about one flop of 0.29 um2 in seven cells, the rest small
-gates), which gives 2,640 um2 of cells and a core of 9,650 um2. At 1:2 that
-is about 69 by 138 um. The outline is fitted again from the first synthesis
-and once more after the first routed run.
+where 1,404 um2 is the six macros (8.36 by 28 um each). The first outline was
+sized from the scan netlist, (1.15 x 2,540 + 1,404) / 0.46 = 9,404 um2 with
+a core of 68.58 by 137.16 um, allowing 15% growth of the cell area through
+the clock trees, hold buffers and repair. The cells grew 17%, and the routed
+stop held 2,971 um2 of cells, 1,404 um2 of macros and 73 um2
+of taps, 47.3% of the core (stop-full3). Fitted again, 4,448 / 0.46 =
+9,670 um2, which at 1:2 and on the placement grid is 1,288 sites by 515
+rows.
+
+=================== ============================== ==========
+figure              size                           area (um2)
+=================== ============================== ==========
+core                69.552 x 139.050 um            9,671
+die (0.54 um ring)  70.632 x 140.130 um            9,898
+=================== ============================== ==========
+
+Sign-off holds the die to at most 9,950 um2, and the targets script holds
+the routed stop's utilization to 46% within half a point.
 
 The stop is cut into bands by the data flow.
 
@@ -555,12 +610,19 @@ signals and supply on M1 to M6, with supply pins on M6.
 Row
 ~~~
 
-The row is 618 by 156 um by construction:
+The row follows from the stop's outline. Every stop's corner must lie on the
+sites, the rows and the M4 and M5 tracks, which come in steps of 0.432 um
+across and 2.16 um up. The end columns are set at 12 um, the channels at
+6 um and the strip at 16 um, and each is fitted to those steps: the stop
+pitch rounds up to 76.896 um and the channel takes the rest.
 
-* width: 12 um west column, eight stops of 69 um with seven 6 um channels,
-  12 um east column (12 + 552 + 42 + 12 = 618 um),
-* height: 16 um south strip, 138 um of stops, 2 um along the north edge for
-  the tile wires (16 + 138 + 2 = 156 um).
+* width: 12.096 um west column, eight stops of 70.632 um with seven
+  6.264 um channels, 12.096 um east column (12.096 + 565.056 + 43.848 +
+  12.096 = 633.096 um),
+* height: 17.280 um south strip, 140.130 um of stops, 1.620 um along the
+  north edge for the tile wires (17.280 + 140.130 + 1.620 = 159.030 um).
+
+The die is 100,681 um2, and sign-off holds it to at most 101,500 um2.
 
 The west column holds the west retiming registers and the east column the
 east ones, beside the pins they serve. The south strip holds the APB
@@ -576,25 +638,31 @@ Clock structure
 
 ``clk`` enters at the centre of the south edge. A trunk in the strip splits
 three times, binary and symmetric, to the centres of the eight stops' south
-edges. Stop ``i`` has its clock pin at x = 46.5 + 75i um, so the branches
-are 150, 75 and 37.5 um long at the three levels, and every stop sees the
-same wire. The end columns and the strip's clk flops are tapped from the
+edges. Stop ``i`` has its clock pin at x = 47.412 + 76.896i um, so the
+branches are 153.8, 76.9 and 38.4 um long at the three levels, and every
+stop sees the same wire. The end columns and the strip's clk flops are tapped from the
 trunk with delay that matches the stops' own insertion delay.
 
 Inside the stop one tree from the pin reaches every flop and the macros'
 clock pins, which are balanced with the registers. The stop's insertion
 delay target is 150 ps at the slow corner, and its skew within the stop
-30 ps. Between the port registers of two neighbouring stops the skew target
-is 20 ps. ``pclk`` and ``tck`` are small trees in the strip.
+30 ps. ``pclk`` and ``tck`` are small trees in the strip, each delayed at its
+root to the insertion of the top's clk registers (see Scan clocking).
 
-The stop's port budgets follow from the skew. A path between neighbouring
-stops has the period less uncertainty, 915 ps, for both halves, the 6 um
-channel wire (about 5 ps) and the 20 ps of skew. With the same external delay
-E on every stop port, each half gets 915 - E, so 2 x (915 - E) = 915 - 25
-gives E = 470 ps. The stop's ring, credit, control and scan ports therefore
-carry 470 ps of input and output delay, and its tile ports 480 ps (the row's
-470 ps plus the 2 um of wire to the row edge). Flat timing of the row
-confirms these budgets.
+The stop's port budgets follow from the wire and the skew. A lane between two
+stops, or between a stop and a row-end register, runs from an output flop
+across a 6.264 um channel (about 5 ps of wire) into an input flop, with up to
+30 ps of skew between the two partitions. Each side gets half of that path,
+so every ring and credit port of the stop has (943 + 5 + 30) / 2 = 489 ps
+outside, and the two halves inside add up to the period less wire and skew.
+A scan lane leaves through a lockup latch that opens on the falling edge, so
+its two halves share half a period, (471.5 + 35) / 2 = 253 ps. Tile ports
+take the row's 470 ps plus the same wire and skew, 505 ps. The strip's
+control outputs reach the stop within 200 ps, and its counters and status
+registers take the events and fail flags with 450 ps outside. Every output
+holds 30 ps after the edge, which covers the skew for the flop on the other
+side. Flat timing of the row times the paths across these budgets, and in
+row-02 it met them in every mode at SS and FF.
 
 Power
 -----
@@ -603,8 +671,7 @@ Static IR drop must stay within 3% per rail at 1.25 times the larger of two
 workloads, full uniform traffic and MBIST on all 48 macros at once. Drop
 scales with current, so at the workload itself the limit is 3% / 1.25 = 2.4%.
 We share it as 0.4% for the stop and 2.0% for the row, because the drops of
-the two levels add. The split may move after the first IR runs, with the sum
-held at 2.4%.
+the two levels add.
 
 Macro power. The requirements take 1.6 mW per macro, reading and writing
 every cycle, as an estimate. The kit's macro Liberty charges 1.345 pJ on each
@@ -614,40 +681,106 @@ Liberty, so its figure is the harder one, and ``power.macro_mw`` is not set,
 so that no macro counts twice. The SRAM wrapper gates ``rclk`` and ``wclk``
 with the read and write enables, so an idle macro draws no access power.
 MBIST does one operation per cycle, about 2.9 mW per macro and 137 mW for the
-48. Traffic can reach both operations per cycle in a busy buffer. The
-project's power script measures both workloads and runs IR on the larger,
-first on the first placed row. All macro figures rest on a typical-only
+48. Traffic can reach both operations per cycle in a busy buffer, but
+across a whole stop MBIST is the larger workload: the stop drew 26.9 mW with
+0.318% drop under MBIST (targets-ir-stop-mbist) against 20.2 mW and 0.286%
+under uniform traffic (stop-full3). All macro figures rest on a typical-only
 Liberty and are estimates.
 
-Bumps. VDD bumps stand on a 50 um grid over the whole row and VSS bumps on
-the same grid offset by 25 um in x and y, about 36 of each. Each bump is
-modelled as a set of source points on the M9 straps under its pad.
+Both levels' sign-off therefore takes its power from the MBIST window of the
+testbench (``test=mbist``, from ``mbist_start_ns`` to ``mbist_end_ns``), and
+the row counts each stop at its MBIST power. The uniform-traffic window is a
+run of its own::
 
-Grid. The stop has rails along the rows on M1 and M2, M5 straps that join
-the macros' M4 supply pins, and M6 straps that form the block's supply pins.
-The row adds M7 straps over the stops and a dense M8 and M9 mesh under the
-bumps.
+   signoff run signoff/row.toml --only power,ir -D power_workload=test=workload \
+       -D power_from=uniform_traffic_start_ns -D power_to=uniform_traffic_end_ns
+
+Bumps. VDD bumps stand on a 50 um grid from (25, 25) um and VSS bumps on the
+same grid from the row's origin, 39 VDD and 52 VSS bumps over the row, each
+with a 16 um pad. Each bump is modelled as source points 2 um apart on the
+M9 straps of its own net under its pad. The row is not a multiple of the bump
+pitch, so the grid does not continue across an abutment ("Integrating the
+ring row", section Supplies and bumps).
+
+Grid. The stop has rails along the rows on M1 and M2, M5 straps at a 2.7 um
+pitch that join the macros' M4 supply pins, and M6 straps that form the
+block's supply pins. The M5 pitch was halved from 5.4 um because the rail
+ends beside the macro columns hung from single via stacks (stop-02). The row
+adds M7 straps over the stops, landing on their M6 pins, and a mesh of
+1.6 um M8 and M9 straps at a seventh of the bump pitch. The VDD straps are
+centred on the VDD bumps and the VSS straps lie half a mesh pitch away, so
+three straps of its own net run under every pad.
+
+Layout flow
+-----------
+
+Both levels go through synthesis, floorplan and the swap to scan flops,
+placement with scan stitching, the clock tree, global and detailed routing,
+fill and an ECO stage. The stop is built first, and the row reads its
+abstract, its Liberty views and its GDS. The GDS, the hand-off views and the
+sign-off runs of each level all take the ECO's layout.
+
+The layout stages time their own constraints: the functional clocks, with
+``scan_en`` left free so that the shift paths get their hold repair in the
+same runs, and the crossing bounds kept together with their hold checks (see
+Scan clocking).
+
+The ECO stage runs on the routed, filled database. A sign-off run of the
+slack and electrical checks comes first, and the stage reads its failing
+items by class: setup, hold, slew, capacitance, fanout and bare ports. It
+then loads sign-off's own parasitics and the SDC of each failing mode, and
+repairs by sizing and buffering. Setup and hold repair aim past the flow's
+own margins by as much as the worst failing end missed. Only new and resized cells are legalized, the changed nets are routed
+incrementally, and the fill goes back in. The stage writes ``eco.odb``,
+``eco.def`` and ``eco.v``, and a record (``reports/eco.txt``) of the items
+read, the action taken for each class and the slack before and after. The
+repair on extracted wires sat at the end of routing before, on the flow's own
+extraction; in the ECO stage it works against the parasitics and modes that
+sign-off judges.
 
 Test
 ----
 
-Sixteen scan chains each run from ``scan_in[k]`` through the top's west end,
-all eight stops from west to east, the east end and the strip to
+Sixteen scan chains each run from ``scan_in[k]`` through the west column,
+all eight stops from west to east, the east column and the strip to
 ``scan_out[k]``. Each stop carries sixteen segments, one per chain, from
 ``west_scan_in[k]`` to ``east_scan_out[k]``, each ending in a lockup latch.
-In the top a lockup latch ends every segment before a partition or a change
-of clock domain. Chains are stitched by placement.
+In the top a lockup latch ends the west column's stripe, the east column's
+stripe, the strip's pclk run and its tck run, so every scan path that enters
+another partition or changes clock passes one. A chain is therefore the west
+column, eight stops, the east column, then the strip's pclk, tck and clk
+flops, with 12 lockup latches in all. Chains are stitched by placement.
 
-Lengths stay within 1% of one another. The sixteen segments of the stop are
-balanced to within one flop, and so are the top's, so two chains differ by
-about ten flops at most. With roughly 3,000 flops a stop, a chain holds about
-1,700 flops, where 1% is 17.
+A lockup latch is open while its clock is low, so the flop after it takes
+the value half a cycle after the flop before it launched it. That covers the
+difference between the trees at a partition or clock change, as long as the
+pclk and tck trees are delayed to clk's insertion (see Scan clocking).
+
+Lengths stay within 1% of one another. The stop has 4,124 scan flops, in 16
+segments of 257 or 258 (stop-00). With the top's 3,065 scan flops, a row
+chain holds 2,253 or 2,254 flops, 0.04% apart (row-01). The scan shift
+simulation passed on every chain of both final netlists (sim-netlist).
 
 Clock gates take ``scan_en`` on their test input, and ``scan_en`` gets its
 own buffer tree. The TAP's asynchronous-clear flops are off the chains, and
-``scan_mode`` holds the TAP in reset. Shift runs at 10 ns on all three clock
-pins, and its hold across eight partitions on one clock tree is closed by
-the lockup latches and the matched trunk.
+``scan_mode`` holds the TAP in reset and replaces each reset synchronizer's
+output by its pin. Shift and capture run at 10 ns on one tester clock, as
+described in Scan clocking. The flat timing script reports setup and hold
+into and out of each of the 192 lockup latches (64 at the top, 16 in each
+stop) in shift at SS and FF, and the slack of ``scan_en`` in capture.
+
+=============================================== ============ =================
+figure (release run)                            corner       value
+=============================================== ============ =================
+lockup latches, worst hold in or out, shift     FF           19.3 ps
+``scan_en`` to scan enables and gates, setup    SS           4,179 ps
+``scan_en``, hold                               FF           49.6 ps
+row sign-off, worst setup over every mode       SS           +31.0 ps
+row sign-off, worst hold over every mode        FF           +9.5 ps
+=============================================== ============ =================
+
+The first three lines come from flat timing of the release run (release-1),
+the last two from the row's sign-off (row-release).
 
 MBIST runs under TAP control at full clk rate in the ``mbist`` mode, and each
 macro's pass or fail is read through MBIST_STAT on the TAP or MBIST_FAIL_LO
@@ -684,15 +817,21 @@ The link protocol and the stop pipeline are model-checked in Murphi before
 their RTL, at the smallest size at which requests collide: one model of the
 messages between two stops and a tile, and one of the stop's pipeline cycle
 by cycle with its route table, route flops and credit counts. They check
-ownership of slots and channel locks, data, order and deadlock. The models
-have not been run yet. Their findings, and the choices made in writing them,
-will be added to this section, and each counterexample becomes a testbench
-case.
+ownership of slots and channel locks, data, order and deadlock. Their runs,
+findings and the choices made in writing them are in "Protocol models", and
+each counterexample is a directed case of the testbench.
+
+Every simulation also checks the RTL's immediate assertions, among them
+``pointer_range`` in the ejection queue.
 
 Our own scripts cover what sign-off does not measure: a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, flat timing of the row, the SLVT share (at
-most 35% of cells), utilization, channel widths, pin sides, chain lengths,
-IR at both workloads, skew and insertion delay, and the cell counts against
-the estimates. Results are recorded in runs/, and no figure in this document
-comes from a run yet.
+simulation that checks every flop of each chain file, a four-state
+simulation in which no control output is unknown after reset, flat timing of
+the row with its lockup and ``scan_en`` lines, the SLVT share (at most 35% of
+cells), the routed stop's utilization (46% within half a point), channel
+widths, pin sides, chain lengths, IR at the uniform-traffic workload beside
+sign-off's MBIST window, skew and insertion delay, the cell counts against
+the estimates, and for the hand-off the comparison of the row's Liberty with
+flat timing, the abutment of two rows and the check of each SDC. Each result
+is recorded in the run records, and every measured figure in this document
+names the run that made it.
