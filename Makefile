@@ -203,8 +203,8 @@ stop-mode-timing: $(STOP_MODE_REPORTS)
 STOP_MODE_SCRIPTS := flow/stop/report_modes.tcl flow/stop/report_stage.tcl flow/stop/corners.tcl $(STOP_CONSTRAINTS)
 $(STOP_BUILD)/reports/modes_cts_%.rpt: $(STOP_BUILD)/cts.odb $(STOP_MODE_SCRIPTS)
 	$(stop_env) STAGE=cts MODE=$* MODE_SDC=constraints/stop/$*.sdc $(TIMING) flow/stop/report_modes.tcl > $@ 2>&1
-$(STOP_BUILD)/reports/modes_final_%.rpt: $(STOP_BUILD)/final.odb $(STOP_MODE_SCRIPTS)
-	$(stop_env) STAGE=final MODE=$* MODE_SDC=constraints/stop/$*.sdc $(TIMING) flow/stop/report_modes.tcl > $@ 2>&1
+$(STOP_BUILD)/reports/modes_final_%.rpt: $(STOP_BUILD)/eco.odb $(STOP_MODE_SCRIPTS)
+	$(stop_env) STAGE=eco MODE=$* MODE_SDC=constraints/stop/$*.sdc $(TIMING) flow/stop/report_modes.tcl > $@ 2>&1
 
 # Pictures for the run record: the routed stop and the global-route congestion map
 stop-pictures: runs/stop-route.png runs/stop-congestion.png
@@ -274,7 +274,7 @@ test-early-row: row-early
 
 .PHONY: signoff stop-traffic row-traffic stop-release row-release
 SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds row-signoff
-SIGNOFF_CHECK_STEPS := stop-traffic row-traffic row-flat-timing row-abstract row-view-compare row-abutment \
+SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic row-flat-timing row-abstract row-view-compare row-abutment \
 	sim-netlist targets targets-selftest handoff
 SIGNOFF_RELEASE_STEPS := stop-release row-release
 

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$::env(STAGE) eq "final"} {
+if {$::env(STAGE) in {final eco}} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
     estimate_parasitics -placement

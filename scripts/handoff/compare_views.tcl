@@ -98,12 +98,20 @@ if {$side eq "flat"} {
     foreach stop $stops {
         read_spef -path [get_full_name $stop] $::env(COMPARE_STOP_SPEF)
     }
-    # Every cell driver but the tie cells must have its parasitics, or the
-    # flat side would be timed on bare pins.
+    # Every cell driver but the tie cells and a driver without a load must
+    # have its parasitics, or the flat side would be timed on bare pins.
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    set bare [lmap line [split $annotation \n] {
-        expr {[regexp {^ (\S+/\S+)$} $line -> driver] && ![regexp {/(L|H|CON)$} $driver] ? $driver : [continue]}
-    }]
+    set bare {}
+    foreach line [split $annotation \n] {
+        if {![regexp {^ (\S+/\S+)$} $line -> driver] || [regexp {/(L|H|CON)$} $driver]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+        if {$net ne "" && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            && ![llength [get_ports -quiet -of_objects $net]]} {
+            puts "Compare flat $corner: $driver drives nothing"
+            continue
+        }
+        lappend bare $driver
+    }
     if {[llength $bare]} {
         puts "Compare flat $corner: FAIL, [llength $bare] drivers without parasitics, such as [lrange $bare 0 4]"
         exit 2
