@@ -67,7 +67,8 @@ module stop_eject #(
   // With DEPTH short of a power of two, head and tail have codes that no run
   // may reach. The equivalence proof leaves the reads at those codes free, so
   // every simulation checks that they stay unused, from the first reset on.
-  // The check is an initial process, so that synthesis builds nothing for it.
+  // Synthesis defines SYNTHESIS and leaves the check out.
+`ifndef SYNTHESIS
   initial begin : pointer_check
     bit reset_seen;
     reset_seen = 1'b0;
@@ -78,6 +79,7 @@ module stop_eject #(
         else $error("ejection queue pointer out of range: head %0d, tail %0d", head, tail);
     end
   end
+`endif
 
   // Entries taken or promised
   always_ff @(posedge clk) begin
