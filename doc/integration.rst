@@ -36,8 +36,8 @@ ready wires) met on one layer, with these results.
 ========== ================== ================== ==========================
 group      setup slack, SS    hold slack, FF     shares of 380 ps, SS
 ========== ================== ================== ==========================
-lanes      400 ps             101 ps             sender 194, receiver 321 ps
-credits    503 ps             78 ps
+lanes      395 ps             91 ps              sender 190, receiver 329 ps
+credits    499 ps             80 ps
 ========== ================== ================== ==========================
 
 The credit loop across a row end is 18 cycles at most, against 32 entries
@@ -277,10 +277,10 @@ Limits of the views
   no derate, and no arc includes clock uncertainty, so the chip applies its
   own derates and uncertainty to the row as to its own cells.
 * Against flat timing of the row in the release run (release-1), the
-  Liberty's setup requirements are 3 to 5 ps pessimistic, its hold
-  requirements 3 to 10 ps optimistic, and its clock-to-output delays within
-  6 ps. The chip should
-  therefore time the row's inputs with 10 ps of hold margin of its own.
+  Liberty's setup requirements are 4 to 9 ps pessimistic (12 ps at the worst
+  port), its hold requirements 4 to 7 ps optimistic (13 ps at the worst
+  port), and its clock-to-output delays within 10 ps. The chip should
+  therefore time the row's inputs with 15 ps of hold margin of its own.
 * ``fakeregfile_64x64`` has a typical view only. Every macro path and the
   macro power, and with it the IR drop, are estimates. Macro cells carry
   twice the usual derate at every corner.

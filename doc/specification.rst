@@ -772,15 +772,15 @@ stop) in shift at SS and FF, and the slack of ``scan_en`` in capture.
 =============================================== ============ =================
 figure (release run)                            corner       value
 =============================================== ============ =================
-lockup latches, worst hold in or out, shift     FF           19.3 ps
-``scan_en`` to scan enables and gates, setup    SS           4,179 ps
-``scan_en``, hold                               FF           49.6 ps
-row sign-off, worst setup over every mode       SS           +31.0 ps
-row sign-off, worst hold over every mode        FF           +9.5 ps
+lockup latches, worst hold in or out, shift     FF           20.6 ps
+``scan_en`` to scan enables and gates, setup    SS           3,594 ps
+``scan_en``, hold                               FF           43.6 ps
+row sign-off, worst setup over every mode       SS           +19.3 ps
+row sign-off, worst hold over every mode        FF           +15.0 ps
 =============================================== ============ =================
 
 The first three lines come from flat timing of the release run (release-1),
-the last two from the row's sign-off (row-release).
+the last two from the row's whole sign-off run of the release run.
 
 MBIST runs under TAP control at full clk rate in the ``mbist`` mode, and each
 macro's pass or fail is read through MBIST_STAT on the TAP or MBIST_FAIL_LO

@@ -61,12 +61,12 @@ ECO stage's. Sign-off's slack and electrical checks on the filled layouts
 read no failing item at either level, and the stage still padded hold that
 the repair found too narrow:
 
-============ ============ ======== ======= ========== =====================
-level        items failed added   resized nets again hold at FF, sign-off
-============ ============ ======== ======= ========== =====================
-stop         0 of 109     545      200     2,471      +6.3 ps
-row          0 of 109     446      56      4,121      +15.0 ps
-============ ============ ======== ======= ========== =====================
+====== ============= ======= ======= ========== ======================
+level  items failing added   resized nets again hold at FF, sign-off
+====== ============= ======= ======= ========== ======================
+stop   0 of 109      545     200     2,471      +6.3 ps
+row    0 of 109      446     56      4,121      +15.0 ps
+====== ============= ======= ======= ========== ======================
 
 What failed
 -----------
@@ -101,10 +101,12 @@ figure                         stop (stop-full)  row (row-full)    specification
 setup, func and mbist, SS      +53.7 ps          +19.3 ps          met
 hold, every mode, FF           +6.3 ps           +15.0 ps          met
 setup, shift and capture, SS   +2,348 ps         +710 ps           met
-flat, every mode, SS / FF      setup +22.6 ps, hold +13.6 ps       met
+flat, every mode, SS / FF                        setup +22.6 ps,   met
+                                                 hold +13.6 ps
 power and IR, MBIST window     26.9 mW, 0.280%   221.2 mW, 0.810%  0.4%, 2.0%
 power and IR, traffic window   20.2 mW, 0.275%   224.6 mW, 0.811%  (stops at MBIST power)
-IR at 1.25 x the larger        1.36% (MBIST, both levels)          3%
+IR at 1.25 x the larger                          1.36% (MBIST,     3%
+                                                 both levels)
 utilization                    45.8%                               46% +- 0.5
 die area                       9,897.7 um2       100,681 um2       9,950 / 101,500
 channels                                         6.264 um          at most 10 um
