@@ -682,9 +682,10 @@ so that no macro counts twice. The SRAM wrapper gates ``rclk`` and ``wclk``
 with the read and write enables, so an idle macro draws no access power.
 MBIST does one operation per cycle, about 2.9 mW per macro and 137 mW for the
 48. Traffic can reach both operations per cycle in a busy buffer, but
-across a whole stop MBIST is the larger workload: the stop drew 26.9 mW with
-0.318% drop under MBIST (targets-ir-stop-mbist) against 20.2 mW and 0.286%
-under uniform traffic (stop-full3). All macro figures rest on a typical-only
+across a whole stop MBIST is the larger workload: in the release run
+(release-1) the stop drew 26.9 mW with 0.280% drop under MBIST against
+20.2 mW and 0.275% under uniform traffic, and the row 221.2 mW with 0.810%
+under MBIST, so the sum at 1.25 times is 1.36% against 3%. All macro figures rest on a typical-only
 Liberty and are estimates.
 
 Both levels' sign-off therefore takes its power from the MBIST window of the
@@ -780,7 +781,7 @@ row sign-off, worst hold over every mode        FF           +15.0 ps
 =============================================== ============ =================
 
 The first three lines come from flat timing of the release run (release-1),
-the last two from the row's whole sign-off run of the release run.
+the last two from the row's whole sign-off run (row-full) of the release run.
 
 MBIST runs under TAP control at full clk rate in the ``mbist`` mode, and each
 macro's pass or fail is read through MBIST_STAT on the TAP or MBIST_FAIL_LO

@@ -18,7 +18,9 @@ run                                  commit  stage reached WNS   TNS   hold over
 `row-01 <row-01-first-route.rst>`_   0a33f0b sign-off      32.1  0     13.3 0        0   2,759.6
 `row-02 <row-02-signoff.rst>`_       0d5f4dd SIGNOFF PASS  45.2  0     13.6 0        0   n/a
 `row-03 <row-03-closure.rst>`_       a6e9237 sign-off      19.3  0     15.0 0        0   2,846.9
+`release-1 <release-1.rst>`_         eced485 SIGNOFF PASS  19.3  0     15.0 0        0   2,846.9
 ==================================== ======= ============= ===== ===== ==== ======== === ==========
 
-The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
+The release-1 line is one make signoff from a fresh clone, both levels
+SIGNOFF PASS, the release bars too; its slack is the row's. The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
 its slack is the row's.
