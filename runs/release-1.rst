@@ -1,15 +1,16 @@
 Release 1.0: one clean make signoff (release-1)
 ===============================================
 
-A fresh clone of commit eced485, with ``build/`` an empty folder and an empty
-``HOME``, ran ``make signoff`` once. Thread counts are pinned in the Makefile
-(5 for the stop, 4 and 6 for the row's stages, 1 for each timing session),
-so the layouts repeat exactly: every figure of the whole runs equals that
-of the trial (row-03) but the coverage and mutant draws.
+A fresh clone of commit eced485 (REPOSITORY below is the project's
+repository), with ``build/`` an empty folder and an empty ``HOME``, ran
+``make signoff`` once. Thread counts are pinned in the Makefile (5 for the
+stop, 4 and 6 for the row's stages, 1 for each timing session), so the
+layouts repeat exactly: every figure of the whole runs equals that of the
+trial (row-03) but the coverage and mutant draws.
 
 .. code-block:: text
 
-   git clone /work/main release && cd release && ln -s EMPTY build
+   git clone REPOSITORY release && cd release && ln -s EMPTY build
    env -i HOME=EMPTY PATH=... FLOW_HOME=/opt/orfs/flow make signoff
 
 Steps and verdicts

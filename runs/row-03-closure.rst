@@ -1,12 +1,12 @@
 Closure of both levels: scan clocks, outline, ECO stage (row-03)
 =================================================================
 
-This run took both levels through the changes of the closure milestone, on
-one build folder and step by step (the trial of ``make signoff``), at commit
-a6e9237 for the layouts and the whole runs. Its purpose was to find what
-the clean run would fail on and to record the figures that the sign-off
-record check compares against. The clean run from a fresh checkout is
-``release-1``.
+This run took both levels through the closure changes (scan clocks, a
+refitted outline and the ECO stage) on one build folder and step by step
+(the trial of ``make signoff``), at commit a6e9237 for the layouts and the
+whole runs. Its purpose was to find what the clean run would fail on and to
+record the figures that the sign-off record check compares against. The
+clean run from a fresh checkout is ``release-1``.
 
 .. code-block:: text
 
