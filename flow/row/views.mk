@@ -74,6 +74,16 @@ $(ROW_ABUTMENT_DIR)/abutment_%.rpt: $(ROW_ABUTMENT_DIR)/ring_row_pair_%.v $(ROW_
 row-abutment: $(ROW_ABUTMENT_REPORTS)
 	@grep -h -E "^(Abutment|group|ring lanes|credits)" $(ROW_ABUTMENT_REPORTS)
 
+# Two rows abutted on the chip's one bump grid, from the LEF's bump sites. The
+# report is written whether the grid fits or not, and the target fails with it.
+ROW_PAD_SIZE := $(shell sed -n 's/^set pad_size \([0-9.]*\).*/\1/p' flow/row/setup.tcl)
+ROW_BUMP_PITCH := $(shell sed -n 's/^set bump_pitch \([0-9.]*\).*/\1/p' flow/row/setup.tcl)
+
+.PHONY: row-bump-grid
+row-bump-grid: $(ROW_VIEWS)/ring_row.lef scripts/handoff/bump_grid.py
+	@python3 scripts/handoff/bump_grid.py $< --macro ring_row --pad-size $(ROW_PAD_SIZE) --pitch $(ROW_BUMP_PITCH) \
+	    > $(ROW_VIEWS)/bump_grid.rpt 2>&1; status=$$?; cat $(ROW_VIEWS)/bump_grid.rpt; exit $$status
+
 # the generated tops and the per-port figures stay for the record
 .SECONDARY: $(foreach corner,$(ROW_VIEW_CHECK_CORNERS),$(ROW_COMPARE_DIR)/ring_row_top_$(corner).v \
 	$(ROW_COMPARE_DIR)/abstract_$(corner).csv $(ROW_COMPARE_DIR)/flat_$(corner).csv $(ROW_ABUTMENT_DIR)/ring_row_pair_$(corner).v)
