@@ -4,8 +4,10 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF*
 
-# layout: OpenROAD's command line and Tcl
+# layout: OpenROAD's command line and Tcl; the few steps that need the
+# router's own commands are procedures in layout_hooks.tcl
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # timing of a saved layout, one mode a session
 TIMING = laypnr -no_splash -threads 1 -exit
