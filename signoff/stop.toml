@@ -48,6 +48,13 @@ model = ["models/sram_fault.sv", "models/fakeregfile_64x64.sv"]
 # channel wire and partition skew on ring lanes, half of half a period on the scan
 # lanes behind their lockup latches, the row's budget plus wire and skew on tile
 # ports, and the south strip's registers on control ports.
+# clk is driven by the last buffer of the row's clock trunk (BUFx16f), under
+# the pin; BUFx8 is the strongest port driver that sign-off admits. The entry
+# stands ahead of "*", so that it binds for clk.
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.2]

@@ -1,6 +1,11 @@
 # Stop ports, by interface (ps, fF)
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# clk is driven by the row's clock trunk, whose last buffer (BUFx16f) stands
+# under the pin. A BUFx4 there would add about 10 ps to the insertion, all of
+# it in the 59 um of wire from the pin to the tree's root, so the pin gets the
+# strongest driver that sign-off admits at a port (drive 8).
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 10 [all_outputs]
 
 # OCV

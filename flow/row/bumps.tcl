@@ -35,13 +35,19 @@ foreach net {VDD VSS} {
     set straps [straps $net]
     set points {}
     set bumps 0
-    for {set x $x0} {$x <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-        for {set y $y0} {$y <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+    # Every pad of the grid that touches the row must lie wholly inside it.
+    set first_x [expr {$x0 - ceil(($x0 + $half) / $bump_pitch) * $bump_pitch}]
+    set first_y [expr {$y0 - ceil(($y0 + $half) / $bump_pitch) * $bump_pitch}]
+    for {set x $first_x} {$x - $half < $die_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y $first_y} {$y - $half < $die_height} {set y [expr {$y + $bump_pitch}]} {
+            if {$x + $half <= 0 || $y + $half <= 0} continue
+            if {$x - $half < 0 || $y - $half < 0 || $x + $half > $die_width || $y + $half > $die_height} {
+                error "the $net bump at $x $y lies partly outside the row"
+            }
             set under [lmap strap $straps { expr {abs([lindex $strap 0] - $x) <= $half ? $strap : [continue]} }]
             if {![llength $under]} { error "no $net strap under the bump at $x $y" }
             incr bumps
-            # The straps end short of the die's edges, so a pad at an edge feeds only
-            # the part of its straps that lies under it.
+            # A pad feeds only the part of its straps that lies under it.
             for {set step [expr {$y - $half + $feed_step / 2.0}]} {$step < $y + $half} {set step [expr {$step + $feed_step}]} {
                 foreach strap $under {
                     lassign $strap centre bottom top

@@ -41,18 +41,21 @@ set x_step [expr {[lcm [$site_master getWidth] $m5_pitch] / double($dbu)}]
 set y_step [expr {[lcm [$site_master getHeight] $m4_pitch] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 proc snap {value step} { expr {round($value / $step) * $step} }
-set column [snap $column_width $x_step]
 # The stop pitch is rounded up to the step, and the channel takes up the rest.
 set stop_pitch [expr {ceil(($stop_width + $channel_width) / $x_step - 1e-9) * $x_step}]
 set channel [expr {$stop_pitch - $stop_width}]
+set stops_width [expr {$stop_count * $stop_pitch - $channel}]
+set column [snap [expr {($row_width - $stops_width) / 2.0}] $x_step]
+set east_column [expr {$row_width - $column - $stops_width}]
 set strip [expr {ceil($strip_height / $y_step) * $y_step}]
 set north [snap $north_margin $row_height]
-set die_width [expr {2 * $column + $stop_count * $stop_pitch - $channel}]
+set die_width $row_width
 set die_height [expr {$strip + $stop_height + $north}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "Floorplan: die %.3f x %.3f um, stop %.3f x %.3f um, column %.3f, channel %.3f, strip %.3f, north margin %.3f" \
-    $die_width $die_height $stop_width $stop_height $column $channel $strip $north]
+puts [format "Floorplan: die %.3f x %.3f um, stop %.3f x %.3f um, columns %.3f and %.3f, channel %.3f, strip %.3f, north margin %.3f" \
+    $die_width $die_height $stop_width $stop_height $column $east_column $channel $strip $north]
+if {$channel > 10.0 || $east_column < $channel_width} { error "the stops do not fit the row's width" }
 
 # stops in one row above the strip, unturned, so that lane pins face across each channel
 set index 0

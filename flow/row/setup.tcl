@@ -4,11 +4,13 @@ set top ring_row
 
 # floorplan
 # West column, eight stops with channels between them, east column, and the
-# south strip below the stops. The stop's own abstract gives its outline; the
-# rest is rounded to the placement grid.
+# south strip below the stops. The row is 600 um wide, twelve bump pitches, so
+# that abutted rows stand on one bump grid. The stop's own abstract gives its
+# outline, the stops and channels are centred on the placement grid, and the
+# two columns take the rest.
 set stop_cell ring_stop
 set stop_count 8
-set column_width 12.0
+set row_width 600.0
 set channel_width 6.0
 set strip_height 16.0
 set north_margin 1.62
@@ -62,10 +64,14 @@ set m8_m9_cut_pitch 0.114
 
 # bumps
 # VDD and VSS bumps each stand on a 50 um grid, the VSS grid 25 um off the VDD
-# grid in both directions, so VSS bumps also stand on the row's edges, their
-# pads half over the row. A bump feeds the M9 straps under its 16 um pad.
+# grid in both directions. Across, the VDD columns stand 12.5 um inside the
+# west edge and the VSS columns 12.5 um inside the east edge, so each pad lies
+# inside the row and the grid runs on unbroken across an abutment. Up, the
+# row is 167.4 um tall: bump rows at 8.7 um and every 25 um above it keep each
+# pad inside, and the grid's next rows (at -16.3 and 183.7 um) fall wholly
+# outside the row.
 set bump_pitch 50.0
-set bump_offset {VDD {25.0 25.0} VSS {0.0 0.0}}
+set bump_offset {VDD {12.5 8.7} VSS {37.5 33.7}}
 set pad_size 16.0
 set feed_step 2.0
 
@@ -98,13 +104,13 @@ set stop_chain_order signoff/stop.scan_chains.txt
 # clock tree
 # The trunk's buffers drive up to 160 um of wire each. The top's clk flops hang
 # from a tap beside each leaf, delayed until their mean arrival matches the
-# stop's own insertion delay behind its clock pin (153 ps at the slow corner
-# and 92 ps at the fast one, from the stop's routed run), so that top and stop
+# stop's own insertion delay behind its clock pin (157.3 ps at the slow corner
+# and 95.8 ps at the fast one, from the stop's routed run), so that top and stop
 # registers are clocked together.
 set trunk_root_cell BUFx24_ASAP7_75t_L
 set trunk_cell BUFx16f_ASAP7_75t_L
 set tap_cell_clock BUFx12f_ASAP7_75t_L
 set delay_cell BUFx2_ASAP7_75t_R
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set stop_insertion {slow 153.0 fast 92.0}
+set stop_insertion {slow 157.3 fast 95.8}
 set tap_tolerance 8.0

@@ -5,12 +5,14 @@ set top ring_stop
 # floorplan
 # The core holds the routed content at 46%. The first outline was sized from
 # the scan netlist as (1.15 x 2,540 + 1,404) / 0.46 = 9,404 um2 and routed at
-# 47.3%: 2,971 um2 of cells, 1,404 of macros and 73 of taps (stop-full3).
-# Fitted again, 4,448 / 0.46 = 9,671 um2, which at 1:2 is 1,288 sites
-# (69.552 um) by 515 rows (139.05 um). floorplan.tcl prints the scan netlist's
-# figure again for the netlist at hand.
-set core_width 69.552
-set core_height 139.050
+# 47.3% (stop-full3); fitted again to 9,671 um2 it routed at 45.8% with 4,429
+# um2 of cells, taps and macros (release-1). The row's width of 600 um, on the
+# bump pitch, leaves 66.474 um a stop with its ring, so the core is 1,211
+# sites (65.394 um) wide and, for 4,429 / 0.46 = 9,628 um2, 546 rows
+# (147.42 um) tall. floorplan.tcl prints the scan netlist's figure again for
+# the netlist at hand.
+set core_width 65.394
+set core_height 147.420
 set core_margin 0.540
 set site asap7sc7p5t
 set target_utilization 0.46
