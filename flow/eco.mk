@@ -11,7 +11,7 @@ ROW_ECO_CHECK := $(BUILD)/signoff/row-eco-check
 .PHONY: stop-eco-check stop-eco row-eco-check row-eco
 
 # stop
-$(eval $(call content_stamp,$(STOP_BUILD)/stamps/eco.md5,$(STOP_BACK_COMMON) flow/stop/eco.tcl flow/row/port_buffers.tcl,$(STOP_SETTINGS)))
+$(eval $(call content_stamp,$(STOP_BUILD)/stamps/eco.md5,$(STOP_BACK_COMMON) flow/stop/eco.tcl flow/row/port_buffers.tcl tools/layout_hooks.tcl,$(STOP_SETTINGS)))
 
 stop-eco-check: $(STOP_BUILD)/eco_items.tsv
 stop-eco: $(STOP_BUILD)/eco.odb
@@ -31,7 +31,7 @@ $(STOP_BUILD)/eco.odb: $(STOP_BUILD)/stamps/eco.md5 $(STOP_BUILD)/eco_items.tsv
 
 # row
 $(ROW_DIR)/eco.stamp: ROW_ALWAYS $(ROW_DIR)/final.odb
-	$(call row_stamp,$(ROW_BACK_COMMON) flow/row/eco.tcl flow/row/port_buffers.tcl $(ROW_DIR)/final.odb)
+	$(call row_stamp,$(ROW_BACK_COMMON) flow/row/eco.tcl flow/row/port_buffers.tcl tools/layout_hooks.tcl $(ROW_DIR)/final.odb)
 
 row-eco-check: $(ROW_DIR)/eco_items.tsv
 row-eco: $(ROW_DIR)/eco.odb

@@ -1,6 +1,7 @@
 # Row ECO: repair on sign-off's extracted wires, aimed past its failing items, then an incremental route
 
 source flow/common/save.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/common/report_cells.tcl
 source flow/stop/report_stage.tcl
 source flow/row/setup.tcl
@@ -143,6 +144,45 @@ proc cell_changes {cells} {
     list $added [expr {[dict size $cells] - $present}] $resized
 }
 
+# The signal nets that the router's report names or that have two or more pins
+# and no wire, and among them those left open
+proc router_faults {drc_file} {
+    set block [ord::get_db_block]
+    set named {}
+    set open {}
+    set type ""
+    set file [open $drc_file]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^violation type: (.*)$} $line -> type]} continue
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend named $name
+            if {$type in {Open Tie}} { lappend open $name }
+        }
+    }
+    close $file
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend named [$net getName]
+            lappend open [$net getName]
+        }
+    }
+    set faulty {}
+    foreach name [lsort -unique $named] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        lappend faulty $net
+    }
+    list $faulty [lsort -unique $open]
+}
+
+proc touch_net {net} {
+    foreach iterm [lrange [$net getITerms] 0 0] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # edits
 remove_fillers
 lassign [layout_state] cells_before nets_before wired_before
@@ -174,19 +214,23 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
 
-# A net whose pins changed or moved loses its wire, and so does every port's
-# net. Each net that had a wire and now has none is then touched, so that the
-# incremental global route gives it guides. The repair also takes the wires off
-# nets that it tries and puts back (179 on the row). Port nets are routed anew
-# because the router tore up those next to its changes and laid 222 of the
-# row's no more, while it routes them clean from scratch.
+# A net whose pins changed or moved loses its wire. Each net that had a wire
+# and now has none is then touched, so that the incremental global route gives
+# it guides. The repair also takes the wires off nets that it tries and puts
+# back (179 on the row). A port net whose wire runs off the die is routed
+# anew as well, because the router cuts such wires on an incremental run: with
+# the row's pins centred on the die edge it left 453 port nets open. The pins
+# of both levels now lie inside the die, so this should find none.
 lassign [layout_state] cells_after nets_after
 set moved 0
 dict for {name state} $cells_after {
     if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 end] ne [lrange $state 1 end]} { incr moved }
 }
+set die [$block getDieArea]
+set changed_nets 0
+set off_die_nets 0
+set unwired 0
 set rerouted 0
-set port_nets 0
 set new_nets 0
 dict for {name pins} $nets_after {
     if {![dict exists $nets_before $name]} {
@@ -200,24 +244,50 @@ dict for {name pins} $nets_after {
         set inst [string range $pin 0 [string last / $pin]-1]
         set changed [expr {[dict get $cells_before $inst] ne [dict get $cells_after $inst]}]
     }
-    if {[llength [$net getBTerms]]} {
-        set changed 1
-        incr port_nets
+    set wire [$net getWire]
+    if {$changed} {
+        incr changed_nets
+    } elseif {$wire ne "NULL" && [llength [$net getBTerms]]} {
+        set box [$wire getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            set changed 1
+            incr off_die_nets
+        }
     }
     if {$changed && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     if {[$net getWire] ne "NULL" || ![dict exists $wired_before $name]} continue
-    foreach iterm [lrange [$net getITerms] 0 0] {
-        $iterm disconnect
-        $iterm connect $net
-    }
+    touch_net $net
     incr rerouted
+    if {!$changed} { incr unwired }
 }
-puts "ECO: $moved cells moved, $rerouted nets to route again ($port_nets of ports), $new_nets new nets"
+puts "ECO: $moved cells moved, $changed_nets nets changed, $new_nets new, $off_die_nets port nets off the die, $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -top_routing_layer $high -output_drc $reports/eco_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-puts "Router: $violations violations left"
+# route, then again for what the router left faulty
+# Each further round routes anew the nets that the last one named in its
+# report or left without wire. A net still open after the last round stops the
+# stage.
+set route_rounds 4
+set rounds {}
+set round_changed [expr {$changed_nets + $new_nets}]
+set round_routed [expr {$rerouted + $new_nets}]
+for {set round 1} {1} {incr round} {
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+    detailed_route -top_routing_layer $high -output_drc $reports/eco_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    lassign [router_faults $reports/eco_drc.rpt] faulty open_nets
+    puts "Router: round $round, $round_changed nets changed, $round_routed routed, $violations violations left, [llength $open_nets] nets open"
+    lappend rounds [list $round $round_changed $round_routed $violations [llength $open_nets]]
+    if {![llength $faulty] || $round == $route_rounds} break
+    global_route -start_incremental
+    foreach net $faulty {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        touch_net $net
+    }
+    set round_changed 0
+    set round_routed [llength $faulty]
+}
+set wiring_faults [wiring_faults]
+puts "Router: $violations violations left, $wiring_faults wiring faults, [llength $open_nets] nets open after round $round"
 
 # fill and supply
 set fillers {}
@@ -271,12 +341,15 @@ set resized [llength [lmap name [dict keys $cells_after] {
     set name
 }]]
 puts $record "\nTotal: $added cells added, $removed removed, $resized resized, $moved moved by legalization"
-puts $record "Nets: $rerouted routed again ($port_nets of ports, the rest changed, moved or unwired by the repair), $new_nets new"
-puts $record "Router: $violations violations left; antenna: $antenna_faults nets break the rules"
+puts $record "Nets: $changed_nets changed or moved, $new_nets new, $unwired more unwired by the repair, $off_die_nets port nets off the die"
+puts $record "\nRoute rounds (the first routes the changed, new and unwired nets and the port nets off the die, each further one the nets that the last left faulty):"
+puts $record [format "  %5s %8s %8s %11s %5s" round changed routed violations open]
+foreach entry $rounds { puts $record [format "  %5d %8d %8d %11d %5d" {*}$entry] }
+puts $record "Router: $violations violations left, $wiring_faults wiring faults, [llength $open_nets] nets open; antenna: $antenna_faults nets break the rules"
 puts $record "\nBefore, on sign-off's parasitics:\n  [join $slack_before "\n  "]"
-if {$violations || $antenna_faults} {
+if {$violations || $antenna_faults || $wiring_faults || [llength $open_nets]} {
     close $record
-    error "the ECO's route leaves $violations violations and $antenna_faults antenna faults: see $reports/eco_drc.rpt"
+    error "the ECO's route leaves $violations violations, $wiring_faults wiring faults, [llength $open_nets] open nets ([lrange $open_nets 0 4]) and $antenna_faults antenna faults: see $reports/eco_drc.rpt"
 }
 
 # timing on extracted wires, after the databases, since extraction drops the router's patches

@@ -10,6 +10,10 @@ read_db $::env(STAGE_DIR)/floorplan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Every pin lies inside the die, against its edge. The router runs a wire to
+# the far end of a pin centred on the edge, off the die, and an incremental
+# route (the ECO stage) cut such wires and left hundreds of port nets open.
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
@@ -38,11 +42,11 @@ foreach term [$block getBTerms] {
     set name [$term getName]
     if {[regexp {^ring_west_(.*)$} $name -> rest]} {
         lassign [pin_centre $west_stop west_$rest] x y
-        place_pin -pin_name $name -layer $lane_layer -location [list 0 $y]
+        place_pin -pin_name $name -layer $lane_layer -location [list 0 $y] -force_to_die_boundary
         incr placed
     } elseif {[regexp {^ring_east_(.*)$} $name -> rest]} {
         lassign [pin_centre $east_stop east_$rest] x y
-        place_pin -pin_name $name -layer $lane_layer -location [list $die_width $y]
+        place_pin -pin_name $name -layer $lane_layer -location [list $die_width $y] -force_to_die_boundary
         incr placed
     }
 }
@@ -66,7 +70,7 @@ foreach term [$block getBTerms] {
     set inst [stop [expr {$bit / $width}]]
     set pin [expr {[info exists scalars] && [dict exists $scalars $base] ? $base : "$base\[[expr {$bit % $width}]\]"}]
     lassign [pin_centre $inst $pin] x y
-    place_pin -pin_name [$term getName] -layer $north_layer -location [list $x $die_height]
+    place_pin -pin_name [$term getName] -layer $north_layer -location [list $x $die_height] -force_to_die_boundary
     incr placed
 }
 puts "Pins: $placed tile pins on $north_layer over the stops' tile pins"
@@ -94,7 +98,7 @@ proc place_south {names centre pitch layer} {
     set start [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}]
     set start [expr {$origin + round(($start - $origin) / $step) * $step}]
     foreach name $names {
-        place_pin -pin_name $name -layer $layer -location [list $start 0]
+        place_pin -pin_name $name -layer $layer -location [list $start 0] -force_to_die_boundary
         set start [expr {$start + $pitch}]
     }
 }
