@@ -57,6 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
+      "+test=mbist_edge",
       "+test=resets",
       "+test=apb",
       "+test=tap",

@@ -43,6 +43,17 @@ module fakeregfile_64x64 (
     instance_path = plain_path($sformatf("%m"));
   end
 
+  // Gated port clocks
+  // A port clock may rise only in a cycle whose enable is high. Scan opens every
+  // gate and scan_en does not reach the macro, so scan benches pass +macro_clock_free.
+  // The bench's failure count is out of reach here, so $error fails the run.
+  bit clock_free;
+  int clock_faults = 0;
+
+  initial begin
+    clock_free = $test$plusargs("macro_clock_free");
+  end
+
   function automatic bit contains(string text, string pattern);
     for (int i = 0; i + pattern.len() <= text.len(); i++) begin
       if (text.substr(i, i + pattern.len() - 1) == pattern) begin
@@ -75,6 +86,9 @@ module fakeregfile_64x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end else if (wen_in === 1'b0 && wclk === 1'b1 && !clock_free && clock_faults < 4) begin
+      clock_faults++;
+      $error("BENCH FAIL at %0.3f ns: %m: wclk rose with wen_in low", $realtime);
     end
   end
 
@@ -82,6 +96,9 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= with_fault(memory[raddr_in]);
+    end else if (ren_in === 1'b0 && rclk === 1'b1 && !clock_free && clock_faults < 4) begin
+      clock_faults++;
+      $error("BENCH FAIL at %0.3f ns: %m: rclk rose with ren_in low", $realtime);
     end
   end
 

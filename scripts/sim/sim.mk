@@ -33,7 +33,8 @@ sim_cells = python3 scripts/sim/netlist_cells.py --models $(SIM_CELL_MODELS) $(S
 sim_stop_cells = $(sim_cells) $(SIM_DIR)/stop_final.v $(SIM_STOP_NETLIST)
 sim_row_cells = $(sim_cells) $(SIM_DIR)/row_final.v $(SIM_ROW_NETLIST) $(SIM_STOP_NETLIST)
 
-# Scan shift through every chain
+# Scan shift through every chain. scan_en opens every macro clock gate, so the
+# shift turns off the macro model's check of gated clocks (+macro_clock_free).
 sim-scan-stop:
 	@mkdir -p $(SIM_DIR)
 	$(sim_stop_cells)
@@ -42,7 +43,7 @@ sim-scan-stop:
 	    --output $(SIM_DIR)/scan_stop_tb.sv > $(SIM_DIR)/scan_stop_chains.txt
 	$(call sim_list,$(SIM_DIR)/scan_stop.f,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SIM_DIR)/stop_final.v $(SIM_DIR)/scan_stop_tb.sv)
 	$(sim_run) $(SIM_DIR)/scan_stop.log "SCAN PASS" "SCAN FAIL" \
-	    $(SIMULATE_FILES) $(SIM_DIR)/scan_stop.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $(SIMULATE_NETLIST) +seed=$(SIM_SEED)
+	    $(SIMULATE_FILES) $(SIM_DIR)/scan_stop.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $(SIMULATE_NETLIST) +seed=$(SIM_SEED) +macro_clock_free
 
 sim-scan-row:
 	@mkdir -p $(SIM_DIR)
@@ -54,7 +55,7 @@ sim-scan-row:
 	    --output $(SIM_DIR)/scan_row_tb.sv > $(SIM_DIR)/scan_row_chains.txt
 	$(call sim_list,$(SIM_DIR)/scan_row.f,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SIM_DIR)/row_final.v $(SIM_DIR)/scan_row_tb.sv)
 	$(sim_run) $(SIM_DIR)/scan_row.log "SCAN PASS" "SCAN FAIL" \
-	    $(SIMULATE_FILES) $(SIM_DIR)/scan_row.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $(SIMULATE_NETLIST) +seed=$(SIM_SEED)
+	    $(SIMULATE_FILES) $(SIM_DIR)/scan_row.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $(SIMULATE_NETLIST) +seed=$(SIM_SEED) +macro_clock_free
 
 # Control outputs after reset: the RTL, the synthesized row and the final row,
 # each with TCK running and stopped during tap_trst_n
