@@ -7,7 +7,9 @@ under the plan as it stood, with the fix that the plan now carries. Rows R1
 to R12 come from the review of the first plan and R13 to R18 from the review
 of the revised plan. Rows R19 to R21 were found while the specification was
 written. Rows C1 to C5 were found on the routed design and its checks, and
-H1 to H5 in preparing the hand-off to the chip. No requirement was eased.
+H1 to H5 in preparing the hand-off to the chip. Rows O1 to O3 come from the
+review of the row's outline on the bump pitch, and F1 to F4 from the review
+of release 1.0. No requirement was eased.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -327,4 +329,75 @@ Testbench runs are named by their ``+test=`` argument.
      - low
      - The documents describe the final design, and each measured figure
        names its run.
+     - no automatic check
+   * - O1
+     - The row was 633.096 um wide, not a multiple of the 50 um bump pitch.
+       Abutted at that width, the next row's first VSS column stood 33.1 um
+       after the last one, its edge VSS bumps came within 26.3 um of the
+       neighbour's VDD bumps (35.4 um inside a row), and 32 VSS pads lay half
+       outside the row, the west ones over the neighbour.
+     - high
+     - The row is 600 um wide, twelve pitches, with VDD columns 12.5 um
+       inside the west edge and VSS columns 12.5 um inside the east edge,
+       and bump rows at 8.7 um and every 25 um above it, so every pad lies
+       inside the row and the grid runs on across every abutment. The stop
+       became narrower and taller (66.474 x 148.500 um) to keep its area.
+     - the bump grid check (``make row-bump-grid``), seen failing on the 1.0
+       LEF; sign-off's die area goals; the targets script's utilization line
+   * - O2
+     - The taller stop's clock tree reached its registers at 169.8 ps mean
+       at SS, past the 150 ps target with its 10% allowance. Part of it was
+       the constraints' model of the clock pin: a BUFx4 driving 59 um of wire
+       to the tree's root, where the row drives each stop's pin from a
+       BUFx16f of its trunk.
+     - medium
+     - The stop's constraints and sign-off configuration drive ``clk`` by a
+       BUFx8, the strongest port driver that sign-off admits (the row's
+       trunk cell, BUFx16f, is refused), and the tree's leaves are driven by
+       BUFx16f, its slowest stage before.
+     - the targets script's insertion line on the stop's sign-off figure
+   * - O3
+     - The row's pins were centred on the die edge, so the router laid each
+       port wire to the pin's far end outside the die. The ECO stage's
+       incremental route then cut such wires along the edges and left 453
+       port nets open, so the stage routed every port net again.
+     - medium
+     - The row's pins lie inside the die against its edge, as the stop's
+       do. The ECO stage routes again only what it changed, plus any port
+       wire that still runs off the die, and a further round for any net
+       that the router leaves open or faulty; it fails if one is left.
+     - the ECO record of each level (nets changed and routed in each round,
+       router violations, open nets, wiring faults)
+   * - F1
+     - Mutants survived the release runs and no document named them: the
+       allocator's ``enable`` stuck at 1, a macro clock gate's
+       ``test_enable`` stuck at 1, the crossbar's ``~express_valid`` idle
+       term stuck at 1 and the allocator's ``above_winner`` reset lost.
+     - medium
+     - The bench run ``mbist_edge`` sends tile flits against the link rules
+       as MBIST starts and checks that nothing moves during the run. The
+       macro model fails a run when a macro clock rises while its enable is
+       low. The survivors that remain are listed in the README with the
+       reason.
+     - ``+test=mbist_edge``; the macro model's clock check in every bench
+       run; sign-off's mutant check at both levels
+   * - F2
+     - The ECO stage routed every port net each round, and no cause was
+       recorded.
+     - low
+     - The cause and the fix are in O3.
+     - the ECO record of each level
+   * - F3
+     - The row's worst setup fell from +45.2 ps (row-02) to +19.3 ps
+       (release-1), and no record named the path or the cause.
+     - low
+     - Each run record gives the worst setup path at SS and the worst hold
+       path at FF of each level in func, with the stages that take the time.
+     - the record of release 1.1 (release-2)
+   * - F4
+     - The release record gave a machine path in its clone command, and the
+       closure record named a planning step.
+     - low
+     - Records give repository-relative paths and describe runs by what
+       they did.
      - no automatic check

@@ -1,7 +1,7 @@
 Integrating the ring row
 ========================
 
-The ring row is a hard block of 633.096 by 159.030 um that carries one of the
+The ring row is a hard block of 600.000 by 167.400 um that carries one of the
 eight rows of the express-ring fabric. Eight rows abut in a chain, east edge
 to west edge, and the east edge of the last row is wired back to the west
 edge of the first, so the 64 stops form one ring. Each row also has eight
@@ -15,11 +15,14 @@ Abutment of rows
 The ring ports (``ring_west_*`` and ``ring_east_*``) are on M4 at the same
 heights on both edges, so two rows placed edge to edge join every lane and
 credit wire by abutment, with no wire of the chip's between them. Every lane
-and credit wire has one retiming register at each row end, in the 12.096 um
-end column beside the pin. The two end columns of neighbouring rows form a
-channel of 24.2 um between the last stop of one row and the first stop of the
-next, and the path across it runs from a retiming register in one row to a
-retiming register in the other.
+and credit wire has one retiming register at each row end, in the end column
+beside the pin (12.960 um on the west, 12.534 um on the east). The two end
+columns of neighbouring rows form a channel of 25.5 um between the last stop
+of one row and the first stop of the next, and the path across it runs from a
+retiming register in one row to a retiming register in the other. Every pin
+lies inside the row against its edge, so the pins of abutted rows touch along
+the joint. "Interfaces of the ring row", section Pin positions, gives their
+heights.
 
 Each side of that path is budgeted at 380 ps, counted from the row's mean
 register arrival of ``clk``, so a row uses at most 380 ps from its clock to a
@@ -120,27 +123,48 @@ STATUS.config_loaded rises. A typical bring-up is:
 Supplies and bumps
 ------------------
 
-The row takes VDD and VSS through bumps only. Its top two layers form a mesh
-of 1.6 um straps at a seventh of the 50 um bump pitch, M8 along the row and
-M9 across it, with the VDD straps centred on the VDD bumps and the VSS
-straps half a mesh pitch away, so that three straps of its own net run under
-every pad. VDD bumps stand on a 50 um grid from (25, 25) um, and VSS bumps on
-the same grid from the row's origin, 39 VDD and 52 VSS bumps in all, each with
-a 16 um pad. The LEF gives every M8 and M9 strap as part of its supply pin and
-one bump site per bump, the M9 of its own net under the pad.
+The row takes VDD and VSS through bumps only, from the chip's one bump grid:
+VDD bumps on a 50 um grid, and VSS bumps on the same grid moved 25 um in x
+and in y, each with a 16 um pad. The row is 600 um wide, twelve pitches, so
+the grid runs on unbroken from one row to the next wherever rows abut.
+
+In the row's own coordinates the bumps stand at these places, 48 VDD and 36
+VSS bumps in all.
+
+====== ============================ ======================== =======
+net    x (um)                       y (um)                   bumps
+====== ============================ ======================== =======
+VDD    12.5, 62.5, ... 562.5        8.7, 58.7, 108.7, 158.7  12 x 4
+VSS    37.5, 87.5, ... 587.5        33.7, 83.7, 133.7        12 x 3
+====== ============================ ======================== =======
+
+Every pad lies inside the row, at least 4.5 um from the west and east edges
+and 0.7 um from the south and north edges. Across an east-west abutment the
+last VSS column of one row (587.5 um) and the first VDD column of the next
+(612.5 um) stand 25 um apart, as inside a row, and each net keeps its 50 um
+pitch over the joint. The least distance between a VDD and a VSS bump is
+35.4 um, inside a row and across the joint alike.
+
+Placing the row. Where the chip's VDD bumps stand at (X0 + 50i, Y0 + 50j),
+the row's origin must lie at x = X0 - 12.5 and y = Y0 - 8.7, each modulo
+50 um. Rows abutted at the row's width then keep the grid in x. Up and down,
+the grid goes on past the row: its next rows are VSS bumps at y = -16.3 um
+and 183.7 um in the row's coordinates, over whatever the chip places south
+and north of the row, and their pads stay 8.3 um clear of the row's edges.
+No pad of the grid stands partly over the row.
+
+The row's top two layers form a mesh of 1.6 um straps at a seventh of the
+bump pitch, M8 along the row and M9 across it, with the VDD straps centred
+on the VDD bumps and the VSS straps half a mesh pitch away, so that three
+straps of its own net run under every pad. The LEF gives every M8 and M9
+strap as part of its supply pin and one bump site per bump, the M9 of its
+own net under the pad. The bump grid check (``make row-bump-grid``) abuts
+two rows from that LEF, and measures each net's pitch in x and y over the
+joint, the offset between the nets, pads outside a row and the least
+distance between opposite nets.
 
 The row's IR figures are measured from ideal sources at the bumps, so the
 drop in the bumps, the package and the chip's grid comes on top of them.
-
-The bump grid does not continue across an abutment, because the row is not a
-multiple of the bump pitch. A row's last VSS column stands at x = 600 um and
-the next row's first at its own x = 0, 33.1 um further on, and the next
-row's edge VSS bumps come within about 26 um of the last VDD bumps of the
-row to their west, against 35 um inside a row. The VSS pads on each row's
-west and south edges also lie half outside the row, the west ones over the
-neighbouring row. This is open: either the chip's bump plan places the rows'
-bump grids, or the row's bump anchor must move so that the grids of abutted
-rows line up.
 
 Scan test
 ---------

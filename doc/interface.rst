@@ -293,6 +293,41 @@ Tile ports pass straight from the row's north edge to the stops. Every ring
 port at the row's edges has one retiming register between the port and the
 stop, so the row adds one cycle at each end to every lane and credit lane.
 
+Pin positions
+-------------
+
+The stop is 66.474 by 148.500 um and the row 600.000 by 167.400 um. Every pin
+lies inside its die against the edge. Lane and scan pins are on M4 at a
+0.096 um pitch (scan 0.480 um). Each lane group runs from south to north by
+the pins' bit index in their bus, and pins of equal index go in the order
+valid, flit, credit, ready, so slot 2 starts ``valid[2]``, ``ready[2]``,
+``credit[4]``, ``credit[5]``, ``flit[256]``. A stop's west
+and east pins of one slot stand at the same heights, and so do the row's, so
+abutting partitions and abutting rows meet pin to pin across the channel or
+the joint.
+
+=============================== ================== ==================
+group (west and east edges)     stop y (um)        row y (um)
+=============================== ================== ==================
+express slot 1                  1.212 to 13.788    18.492 to 31.068
+express slot 0                  23.244 to 35.820   40.524 to 53.100
+local                           52.332 to 64.908   69.612 to 82.188
+scan (16 bits, 0 to 15)         84.108 to 91.308   none
+express slot 3                  107.772 to 120.348 125.052 to 137.628
+express slot 2                  130.380 to 142.956 147.660 to 160.236
+=============================== ================== ==================
+
+The scan group joins stops to each other and to the end columns only. The
+row's ``scan_in`` and ``scan_out`` stand on its south edge. Tile pins are on M5
+along the north edge, ``tile_inject_*`` then ``tile_eject_*`` from west to
+east at a 0.192 um pitch, from x = 7.404 to 59.052 um in the stop. The row's
+tile pins stand over them, at x = 12.960 + 72.576i um plus the stop's
+position for stop ``i``. The stop's control pins are on M5 along the south
+edge at a 0.480 um pitch: ``cfg_`` from x = 14.988 to 32.748 um, ``clk`` at
+33.228 um, and ``rst_n``, ``scan_en``, ``scan_mode``, ``mbist_`` and
+``event_`` from 33.708 to 46.188 um. The row's APB, TAP, scan, clock and
+reset pins are on M5 along its south edge.
+
 APB registers
 -------------
 

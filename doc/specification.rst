@@ -546,30 +546,34 @@ Floorplan
 Stop
 ~~~~
 
-The stop is a rectangle twice as tall as wide, and its routed content fills
-46% of the core, within half a point either way. The lanes, not the cells,
-set its size. The outline is fitted to what the routed stop holds:
+The stop is a rectangle about twice as tall as wide, and its routed content
+fills 46% of the core, within half a point either way. The lanes, not the
+cells, set its size. The outline is fitted to what the routed stop holds:
 
    core area = (routed cell area + 1,404 um2 + tap area) / 0.46
 
 where 1,404 um2 is the six macros (8.36 by 28 um each). The first outline was
-sized from the scan netlist, (1.15 x 2,540 + 1,404) / 0.46 = 9,404 um2 with
-a core of 68.58 by 137.16 um, allowing 15% growth of the cell area through
-the clock trees, hold buffers and repair. The cells grew 17%, and the routed
-stop held 2,971 um2 of cells, 1,404 um2 of macros and 73 um2
-of taps, 47.3% of the core (stop-full3). Fitted again, 4,448 / 0.46 =
-9,670 um2, which at 1:2 and on the placement grid is 1,288 sites by 515
-rows.
+sized from the scan netlist, (1.15 x 2,540 + 1,404) / 0.46 = 9,404 um2,
+allowing 15% growth of the cell area through the clock trees, hold buffers
+and repair. The cells grew 17% and the routed stop reached 47.3%
+(stop-full3), so the outline was fitted again to the routed content, and
+routed at 45.8% (release-1) with 4,429 um2 of cells, taps and macros.
+
+The width is then set by the row, which must be a whole number of bump
+pitches (see Row below). Eight stops, seven channels and two end columns in
+600 um leave 66.474 um a stop, a core of 1,211 sites (65.394 um). The height
+gives the area, 4,429 / 0.46 = 9,628 um2, which is 546 rows (147.420 um).
 
 =================== ============================== ==========
 figure              size                           area (um2)
 =================== ============================== ==========
-core                69.552 x 139.050 um            9,671
-die (0.54 um ring)  70.632 x 140.130 um            9,898
+core                65.394 x 147.420 um            9,640
+die (0.54 um ring)  66.474 x 148.500 um            9,871
 =================== ============================== ==========
 
 Sign-off holds the die to at most 9,950 um2, and the targets script holds
-the routed stop's utilization to 46% within half a point.
+the routed stop's utilization to 46% within half a point. The aspect ratio
+is 2.23.
 
 The stop is cut into bands by the data flow.
 
@@ -610,19 +614,21 @@ signals and supply on M1 to M6, with supply pins on M6.
 Row
 ~~~
 
-The row follows from the stop's outline. Every stop's corner must lie on the
-sites, the rows and the M4 and M5 tracks, which come in steps of 0.432 um
-across and 2.16 um up. The end columns are set at 12 um, the channels at
-6 um and the strip at 16 um, and each is fitted to those steps: the stop
-pitch rounds up to 76.896 um and the channel takes the rest.
+The row is 600 um wide, twelve bump pitches, so that rows abutted east edge
+to west edge stand on one bump grid (see Power). Every stop's corner must lie
+on the sites, the rows and the M4 and M5 tracks, which come in steps of
+0.432 um across and 2.16 um up. The channels are set at 6 um and the strip at
+16 um, each fitted to those steps: the stop pitch rounds up to 72.576 um and
+the channel takes the rest. The stops are centred on the row, and the two end
+columns take what is left of the 600 um.
 
-* width: 12.096 um west column, eight stops of 70.632 um with seven
-  6.264 um channels, 12.096 um east column (12.096 + 565.056 + 43.848 +
-  12.096 = 633.096 um),
-* height: 17.280 um south strip, 140.130 um of stops, 1.620 um along the
-  north edge for the tile wires (17.280 + 140.130 + 1.620 = 159.030 um).
+* width: 12.960 um west column, eight stops of 66.474 um with seven
+  6.102 um channels, 12.534 um east column (12.960 + 531.792 + 42.714 +
+  12.534 = 600.000 um),
+* height: 17.280 um south strip, 148.500 um of stops, 1.620 um along the
+  north edge for the tile wires (17.280 + 148.500 + 1.620 = 167.400 um).
 
-The die is 100,681 um2, and sign-off holds it to at most 101,500 um2.
+The die is 100,440 um2, and sign-off holds it to at most 101,500 um2.
 
 The west column holds the west retiming registers and the east column the
 east ones, beside the pins they serve. The south strip holds the APB
@@ -638,20 +644,23 @@ Clock structure
 
 ``clk`` enters at the centre of the south edge. A trunk in the strip splits
 three times, binary and symmetric, to the centres of the eight stops' south
-edges. Stop ``i`` has its clock pin at x = 47.412 + 76.896i um, so the
-branches are 153.8, 76.9 and 38.4 um long at the three levels, and every
+edges. Stop ``i`` has its clock pin at x = 46.188 + 72.576i um, so the
+branches are 145.2, 72.6 and 36.3 um long at the three levels, and every
 stop sees the same wire. The end columns and the strip's clk flops are tapped from the
 trunk with delay that matches the stops' own insertion delay.
 
 Inside the stop one tree from the pin reaches every flop and the macros'
 clock pins, which are balanced with the registers. The stop's insertion
 delay target is 150 ps at the slow corner, and its skew within the stop
-30 ps. ``pclk`` and ``tck`` are small trees in the strip, each delayed at its
+30 ps. The row drives each stop's ``clk`` pin from a BUFx16f of its trunk,
+and the stop is timed with a BUFx8 there, the strongest driver that sign-off
+admits at a port. With the BUFx4 of the other ports, the 59 um of wire from
+the pin to the tree's root added about 10 ps. ``pclk`` and ``tck`` are small trees in the strip, each delayed at its
 root to the insertion of the top's clk registers (see Scan clocking).
 
 The stop's port budgets follow from the wire and the skew. A lane between two
 stops, or between a stop and a row-end register, runs from an output flop
-across a 6.264 um channel (about 5 ps of wire) into an input flop, with up to
+across a 6.102 um channel (about 5 ps of wire) into an input flop, with up to
 30 ps of skew between the two partitions. Each side gets half of that path,
 so every ring and credit port of the stop has (943 + 5 + 30) / 2 = 489 ps
 outside, and the two halves inside add up to the period less wire and skew.
@@ -696,12 +705,15 @@ run of its own::
    signoff run signoff/row.toml --only power,ir -D power_workload=test=workload \
        -D power_from=uniform_traffic_start_ns -D power_to=uniform_traffic_end_ns
 
-Bumps. VDD bumps stand on a 50 um grid from (25, 25) um and VSS bumps on the
-same grid from the row's origin, 39 VDD and 52 VSS bumps over the row, each
-with a 16 um pad. Each bump is modelled as source points 2 um apart on the
-M9 straps of its own net under its pad. The row is not a multiple of the bump
-pitch, so the grid does not continue across an abutment ("Integrating the
-ring row", section Supplies and bumps).
+Bumps. The chip has one bump grid: VDD bumps every 50 um in x and y, and
+VSS bumps on the same grid moved 25 um in both, each with a 16 um pad. In the
+row's coordinates the VDD bumps stand at x = 12.5 + 50i and y = 8.7 + 50j um,
+and the VSS bumps at x = 37.5 + 50i and y = 33.7 + 50j um, 48 VDD and 36 VSS
+bumps over the row. Every pad lies inside the row, and because the row is
+twelve pitches wide the grid continues unbroken across every abutment
+("Integrating the ring row", section Supplies and bumps). Each bump is
+modelled as source points 2 um apart on the M9 straps of its own net under
+its pad.
 
 Grid. The stop has rails along the rows on M1 and M2, M5 straps at a 2.7 um
 pitch that join the macros' M4 supply pins, and M6 straps that form the
@@ -732,7 +744,9 @@ items by class: setup, hold, slew, capacitance, fanout and bare ports. It
 then loads sign-off's own parasitics and the SDC of each failing mode, and
 repairs by sizing and buffering. Setup and hold repair aim past the flow's
 own margins by as much as the worst failing end missed. Only new and resized cells are legalized, the changed nets are routed
-incrementally, and the fill goes back in. The stage writes ``eco.odb``,
+incrementally, and the fill goes back in. A route round that leaves a net
+open or a router violation is followed by another on those nets, and the
+stage fails if any is left after four. The stage writes ``eco.odb``,
 ``eco.def`` and ``eco.v``, and a record (``reports/eco.txt``) of the items
 read, the action taken for each class and the slack before and after. The
 repair on extracted wires sat at the end of routing before, on the flow's own
@@ -812,6 +826,9 @@ apb          every register, unmapped addresses, ordering of writes, snapshots
 tap          every instruction, starts, TAP reset with TCK stopped
 random       random traffic against the reference model
 review       the cases of the design review that no other run covers
+mbist_edge   tile flits that arrive while the MBIST run starts, against the
+             link rules: nothing leaves and no credit returns during the run,
+             and each flit taken in before it is delivered once afterwards
 ============ ==================================================================
 
 The link protocol and the stop pipeline are model-checked in Murphi before
