@@ -33,7 +33,12 @@ SLVT_SHARE_PCT = 35.0
 UTILISATION_PCT = 46.0
 UTILISATION_TOLERANCE_PCT = 0.5
 CHANNEL_MAX_UM = 10.0
-END_COLUMN_UM = 12.0
+# End columns hold the retiming registers: at least 12 um each, with the
+# stops centred on the row to within one step of the stops' grid (0.432 um).
+END_COLUMN_MIN_UM = 12.0
+STOP_GRID_STEP_UM = 0.432
+# The row is a whole number of bump pitches wide, so abutted rows share one grid.
+BUMP_PITCH_UM = 50.0
 STRIP_MIN_UM = 16.0
 STRIP_MAX_UM = 17.3
 PLACEMENT_GRID_UM = 0.1
@@ -367,7 +372,7 @@ def check_channels(floorplan, lef):
         width, height, _ = lef()
         boxes = stop_boxes(units, components, width, height)
     except Missing as error:
-        for target in ("channels between stops", "end columns", "south strip"):
+        for target in ("channels between stops", "end columns", "row width on the bump pitch", "south strip"):
             fail(target, "", str(error), source)
         return
     die_um = [value / units for value in die]
@@ -389,9 +394,14 @@ def check_channels(floorplan, lef):
         record("channels between stops", f"<= {CHANNEL_MAX_UM:.0f} um", measured, source, worst is None)
     west = boxes[STOPS[0]][0] - die_um[0]
     east = die_um[2] - boxes[STOPS[-1]][2]
-    columns_ok = all(abs(column - END_COLUMN_UM) <= PLACEMENT_GRID_UM for column in (west, east))
-    record("end columns", f"{END_COLUMN_UM:.0f} um each", f"west {west:.3f} um, east {east:.3f} um", source,
-           columns_ok)
+    columns_ok = min(west, east) >= END_COLUMN_MIN_UM and abs(west - east) <= STOP_GRID_STEP_UM
+    record("end columns", f">= {END_COLUMN_MIN_UM:.0f} um each, within {STOP_GRID_STEP_UM} um of each other",
+           f"west {west:.3f} um, east {east:.3f} um", source, columns_ok)
+    row_width = die[2] - die[0]
+    pitch_units = round(BUMP_PITCH_UM * units)
+    record("row width on the bump pitch", f"a multiple of {BUMP_PITCH_UM:.0f} um",
+           f"{row_width / units:.3f} um, {row_width / pitch_units:.4f} pitches", source,
+           row_width > 0 and row_width % pitch_units == 0)
     bottoms = {box[1] for box in boxes.values()}
     strip = min(bottoms) - die_um[1]
     strip_ok = len(bottoms) == 1 and STRIP_MIN_UM <= strip <= STRIP_MAX_UM
