@@ -33,14 +33,14 @@ period leaves after 28 ps of setup uncertainty. Take both shares from the
 rows' Liberty views.
 
 The abutment check places two rows from their LEF and Liberty alone. In the
-release run (release-1) all 660 ring links (645 lane wires and 15 credit and
-ready wires) met on one layer, with these results.
+release run (release-1.1) all 660 ring links (645 lane wires and 15 credit
+and ready wires) met on one layer, with these results.
 
 ========== ================== ================== ==========================
 group      setup slack, SS    hold slack, FF     shares of 380 ps, SS
 ========== ================== ================== ==========================
-lanes      395 ps             91 ps              sender 190, receiver 329 ps
-credits    499 ps             80 ps
+lanes      415 ps             103 ps             sender 201, receiver 300 ps
+credits    501 ps             83 ps
 ========== ================== ================== ==========================
 
 The credit loop across a row end is 18 cycles at most, against 32 entries
@@ -91,9 +91,9 @@ tck      40 ns              10 ns, the same clock and edge as clk
 
 In functional use the three clocks are asynchronous to each other. ``clk``
 enters at the centre of the south edge. The row's insertion delay to its
-registers is in its Liberty view (335.9 ps at SS in row-02). The chip's tree
-must drive the ``clk`` pins of neighbouring rows in phase, within the skew
-that the abutment slacks above allow.
+registers is in its Liberty view (311 ps at SS behind the pin, release-1.1).
+The chip's tree must drive the ``clk`` pins of neighbouring rows in phase,
+within the skew that the abutment slacks above allow.
 
 The three resets are asynchronous inputs, each active low, and each must be
 held for at least its minimum length.
@@ -300,11 +300,12 @@ Limits of the views
 * Setup and hold arcs carry the SDC's 5% derates. Clock-to-output arcs carry
   no derate, and no arc includes clock uncertainty, so the chip applies its
   own derates and uncertainty to the row as to its own cells.
-* Against flat timing of the row in the release run (release-1), the
-  Liberty's setup requirements are 4 to 9 ps pessimistic (12 ps at the worst
-  port), its hold requirements 4 to 7 ps optimistic (13 ps at the worst
-  port), and its clock-to-output delays within 10 ps. The chip should
-  therefore time the row's inputs with 15 ps of hold margin of its own.
+* Against flat timing of the row in the release run (release-1.1), the
+  Liberty's setup requirements are 1 to 5 ps pessimistic (9 ps at the worst
+  port), its hold requirements up to 3 ps optimistic (8 ps at the worst
+  port), and its clock-to-output delays within 3 ps (8 ps at the worst
+  port). The chip should therefore time the row's inputs with 10 ps of hold
+  margin of its own.
 * ``fakeregfile_64x64`` has a typical view only. Every macro path and the
   macro power, and with it the IR drop, are estimates. Macro cells carry
   twice the usual derate at every corner.

@@ -692,10 +692,10 @@ with the read and write enables, so an idle macro draws no access power.
 MBIST does one operation per cycle, about 2.9 mW per macro and 137 mW for the
 48. Traffic can reach both operations per cycle in a busy buffer, but
 across a whole stop MBIST is the larger workload: in the release run
-(release-1) the stop drew 26.9 mW with 0.280% drop under MBIST against
-20.2 mW and 0.275% under uniform traffic, and the row 221.2 mW with 0.810%
-under MBIST, so the sum at 1.25 times is 1.36% against 3%. All macro figures rest on a typical-only
-Liberty and are estimates.
+(release-1.1) the stop drew 27.2 mW with 0.297% drop under MBIST against
+20.4 mW and 0.227% under uniform traffic, and the row 223.1 mW with 0.770%
+under MBIST, so the sum at 1.25 times is 1.33% against 3%. All macro
+figures rest on a typical-only Liberty and are estimates.
 
 Both levels' sign-off therefore takes its power from the MBIST window of the
 testbench (``test=mbist``, from ``mbist_start_ns`` to ``mbist_end_ns``), and
@@ -787,14 +787,14 @@ stop) in shift at SS and FF, and the slack of ``scan_en`` in capture.
 =============================================== ============ =================
 figure (release run)                            corner       value
 =============================================== ============ =================
-lockup latches, worst hold in or out, shift     FF           20.6 ps
-``scan_en`` to scan enables and gates, setup    SS           3,594 ps
+lockup latches, worst hold in or out, shift     FF           19.7 ps
+``scan_en`` to scan enables and gates, setup    SS           3,915 ps
 ``scan_en``, hold                               FF           43.6 ps
 row sign-off, worst setup over every mode       SS           +19.3 ps
-row sign-off, worst hold over every mode        FF           +15.0 ps
+row sign-off, worst hold over every mode        FF           +13.5 ps
 =============================================== ============ =================
 
-The first three lines come from flat timing of the release run (release-1),
+The first three lines come from flat timing of the release run (release-1.1),
 the last two from the row's whole sign-off run (row-full) of the release run.
 
 MBIST runs under TAP control at full clk rate in the ``mbist`` mode, and each

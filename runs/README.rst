@@ -19,8 +19,10 @@ run                                  commit  stage reached WNS   TNS   hold over
 `row-02 <row-02-signoff.rst>`_       0d5f4dd SIGNOFF PASS  45.2  0     13.6 0        0   n/a
 `row-03 <row-03-closure.rst>`_       a6e9237 sign-off      19.3  0     15.0 0        0   2,846.9
 `release-1 <release-1.rst>`_         eced485 SIGNOFF PASS  19.3  0     15.0 0        0   2,846.9
+`release-1.1 <release-1.1.rst>`_     0cd2cd1 SIGNOFF PASS  19.3  0     13.5 0        0   2,723.2
 ==================================== ======= ============= ===== ===== ==== ======== === ==========
 
-The release-1 line is one make signoff from a fresh clone, both levels
-SIGNOFF PASS, the release bars too; its slack is the row's. The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
+The release-1 and release-1.1 lines are each one make signoff from a fresh
+clone, both levels SIGNOFF PASS, the release bars too; their slack is the
+row's. Release 1.1 is the row on the bump pitch (600 um wide). The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
 its slack is the row's.
