@@ -66,6 +66,32 @@ latch: worst hold +20.6 ps at FF (``scan_lockup_pclk_15``), no crossing
 negative. ``scan_en``, left free in capture, meets setup by +3,594 ps at SS
 and hold by +43.6 ps at FF.
 
+Worst paths in func
+-------------------
+
+Added later from a rebuild of eced485 in a worktree of its own, timed by
+``signoff run ... --only slack`` at both levels. Its slack equals this
+run's (stop +53.7 / +6.3 ps, row +19.3 / +15.0 ps).
+
+* Stop, setup at SS (+53.7 ps): ``u_mbist.compare_background[0]`` to
+  ``u_mbist.fail[5]``, the MBIST comparator. Launch clock 173 ps, flop
+  150 ps (a slow RVT flop driving the comparator's fanout), 12 cells of
+  logic 667 ps, through three OR5 stages of the 64-bit compare.
+* Stop, hold at FF (+6.3 ps): ``west_express_flit[132]`` to the bypass
+  register ``u_bypass.east_flit[4]``: 0 ps of minimum input delay from the
+  mean register arrival (88.7 ps), the port buffer (21.8 ps) and wire to
+  the flop at 119.1 ps, against that flop's clock at 103.4 ps, 15 ps after
+  the mean, plus 8 ps of uncertainty and 1.4 ps of hold.
+* Row, setup at SS (+19.3 ps): ``tile_inject_flit[249]`` to stop 1's pin
+  ``tile_inject_flit[121]``: 470 ps from the mean register arrival
+  (363.3 ps), an RVT BUFx2 port buffer (34.7 ps), and the stop Liberty's
+  setup requirement of 194.5 ps at the pin against its clock pin at
+  1,111.1 ps. In row-02 the same path had +43.1 ps (rebuilt), with an LVT
+  port buffer (24.0 ps) and 176.1 ps at the stop's pin. The record of
+  release 1.1 compares the three.
+* Row, hold at FF (+15.0 ps): the scan input of ``u_counters.eject_q[7]``
+  from ``u_counters.inject_q[7]``, on one tap.
+
 Other figures
 -------------
 
