@@ -117,3 +117,7 @@ SLVT share                     0%                0.7% of the row   at most 35%
 
 Not run here: the release bars at the row (the stop's release run failed only
 ``record``, before the figures were written).
+
+The layouts of this run are those of release 1.0, so its worst paths are
+the ones that the release-1 record gives (Worst paths in func): the row's
+setup on a tile input into stop 1, and the stop's hold on a bypass lane.
