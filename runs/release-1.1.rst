@@ -24,7 +24,29 @@ Steps and verdicts
 
 .. code-block:: text
 
-   RELEASE_STEPS
+   PASS stop (165 s)
+   PASS stop-signoff (1063 s)      SIGNOFF PASS stop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS row-gds (206 s)
+   PASS row-signoff (1794 s)       SIGNOFF PASS row: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS stop-check-floorplan (1 s)
+   PASS stop-mode-timing (35 s)
+   PASS row-clock-report (9 s)
+   PASS stop-traffic (282 s)
+   PASS row-traffic (259 s)
+   PASS row-flat-timing (129 s)
+   PASS row-abstract (22 s)
+   PASS row-bump-grid (1 s)        Bump grid: PASS
+   PASS row-view-compare (54 s)
+   PASS row-abutment (3 s)
+   PASS sim-netlist (34 s)
+   PASS targets (5 s)              TARGETS PASS: 0 of 27 lines failed
+   PASS targets-selftest (12 s)
+   PASS handoff (898 s)
+   PASS stop-release (1106 s)      SIGNOFF PASS stop: 28 passed (release bars)
+   PASS row-release (1790 s)       SIGNOFF PASS row: 29 passed (release bars)
+
+make signoff ended with 4, 14 and 2 steps passed and none failed, in 102
+minutes on 15 cores (6,124 s).
 
 Outline
 -------
@@ -227,7 +249,34 @@ the interface leaves free).
 Hand-off and views
 ------------------
 
-HANDOFF_TABLE
+``make handoff`` wrote build/handoff/stop and build/handoff/row with the
+manifest of commit 0cd2cd1 (tree clean). Each written SDC, read in a fresh
+session with only the handed-off netlist, Liberty and SPEF, against
+sign-off:
+
+.. code-block:: text
+
+   level mode     corner     setup   signoff      diff      hold   signoff      diff unconstrained  same SDC
+   stop  func     SS          56.8      56.8       0.0      27.7      27.6       0.1             0       yes
+   stop  func     FF         128.7     128.7      -0.0       8.3       8.3      -0.0             0       yes
+   stop  mbist    SS          71.2      71.2       0.0      27.7      27.6       0.1             0       yes
+   stop  mbist    FF         128.7     128.7      -0.0       8.3       8.3      -0.0             0       yes
+   stop  shift    SS        2335.5    2335.4       0.1      27.7      27.6       0.1             0       yes
+   stop  shift    FF        2393.0    2393.0       0.0       8.3       8.3      -0.0             0       yes
+   stop  capture  SS        2335.5    2335.4       0.1      27.7      27.6       0.1             0       yes
+   stop  capture  FF        2393.0    2393.0       0.0       8.3       8.3      -0.0             0       yes
+   row   func     SS          21.0      19.3       1.7      34.2      34.2      -0.0             0       yes
+   row   func     FF         232.8     234.2      -1.4      13.5      13.5      -0.0             0       yes
+   row   mbist    SS          21.0      19.3       1.7      34.2      34.2      -0.0             0       yes
+   row   mbist    FF         232.8     234.2      -1.4      13.5      13.5      -0.0             0       yes
+   row   shift    SS         713.1     713.1      -0.0      34.2      34.2      -0.0             0       yes
+   row   shift    FF         871.0     870.2       0.8      13.5      13.5      -0.0             0       yes
+   row   capture  SS         713.1     713.1      -0.0      34.2      34.2      -0.0             0       yes
+   row   capture  FF         871.0     870.2       0.8      13.5      13.5      -0.0             0       yes
+
+The chain files were traced in the final netlists, and the scan shift
+simulation checked every listed flop against them (SCAN PASS, 16 chains at
+each level).
 
 The row's Liberty against flat timing: setup requirements 1 to 5 ps
 pessimistic (9 ps at the worst port), hold requirements up to 3 ps
@@ -235,9 +284,10 @@ optimistic (8 ps), clock-to-output within 3 ps (8 ps). Two rows abutted
 from their LEF and Liberty: all 660 ring links meet; lanes +415 ps setup
 (SS) and +103 ps hold (FF), credits +501 ps and +83 ps; the sender's and
 receiver's shares of the 380 ps lane budgets are 201 and 300 ps at SS. The
-abutment trial finds no supply shape of row A on the joint, since the
-row's rails end with its last site 6 nm short of the edge; supply comes
-from each row's own bumps, so nothing is joined there.
+abutment trial finds no supply shape of row A on the joint: the row's
+rails and straps stop short of its east edge (its last site ends 6 nm
+before it). Supply comes from each row's own bumps, so nothing needs to be
+joined there.
 
 What was not run or not judged
 ------------------------------
@@ -245,6 +295,9 @@ What was not run or not judged
 * ``frozen``, ``antenna`` (no antenna rules in the kit's LEF), ``rebuilt``
   and ``faults`` have nothing to judge; ``levels`` is judged at the row
   only; ``record`` is not applicable in the trial, which wrote the record.
+* ``lock`` was not applicable in the release run, because the clone had no
+  copy of the locked limits beside it to compare with. It passed in the
+  trial's whole runs and in CI (``make test``).
 * The DRC deck runs on a sample of each die's windows; markers of the rules
   that stock blocks break too are not judged.
 * The three changes that would win back the row's setup (above) were not
