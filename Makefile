@@ -223,9 +223,11 @@ signoff/stop.scan_chains.txt: $(STOP_BUILD)/place_global.odb
 	  cat $(STOP_BUILD)/scan_chains.txt; } > $@.new
 	mv $@.new $@
 
-# Whole sign-off of the final stop
+# Whole sign-off of the final stop. A trial of the release's layouts passes
+# SIGNOFF_RECORD=--record, so that runs/signoff.csv holds its figures.
+SIGNOFF_RECORD ?=
 stop-signoff: $(STOP_BUILD)/final.gds
-	signoff run signoff/stop.toml --out $(BUILD)/signoff/stop-full -j $(THREADS) \
+	signoff run signoff/stop.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stop-full -j $(THREADS) \
 	    > $(STOP_BUILD)/reports/signoff.rpt 2>&1 || { tail -8 $(STOP_BUILD)/reports/signoff.rpt; false; }
 	tail -3 $(STOP_BUILD)/reports/signoff.rpt
 

@@ -9,7 +9,9 @@ of the revised plan. Rows R19 to R21 were found while the specification was
 written. Rows C1 to C5 were found on the routed design and its checks, and
 H1 to H5 in preparing the hand-off to the chip. Rows O1 to O3 come from the
 review of the row's outline on the bump pitch, and F1 to F4 from the review
-of release 1.0. No requirement was eased.
+of release 1.0. Rows L1 and L2 come from the review of release 1.1, and P1
+to P5 from the review of the plan for spare cells and the metal revision of
+release 1.2. No requirement was eased.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -401,3 +403,68 @@ Testbench runs are named by their ``+test=`` argument.
      - Records give repository-relative paths and describe runs by what
        they did.
      - no automatic check
+   * - L1
+     - The row's Liberty view covered functional mode only, and its hold
+       requirements were up to 3 ps optimistic against flat timing (8 ps at
+       the worst port), so the chip had to add a hold margin of its own.
+     - high
+     - Each arc of the row's views carries a guard sized from the
+       comparison with flat timing, and the row has views of the shift and
+       capture modes too. The comparison fails on any arc that is
+       optimistic at any port, mode and corner.
+     - ``make row-view-compare``, and its self-test on a view without the
+       guard
+   * - L2
+     - The ECO stage padded hold with a 10 ps margin where no sign-off item
+       failed. In release 1.1 that put a 32 ps buffer ahead of stop 0's tile
+       input pin, and the row's worst setup fell from +49.1 to +19.3 ps.
+     - medium
+     - The ECO stage repairs hold only at the endpoints that sign-off reports
+       short, by what each lacks, and records the hold buffers it adds and
+       the worst setup slack before and after.
+     - the ECO record of each level
+   * - P1
+     - The row's tile port buffers and the hold buffers ahead of the stops'
+       tile pins sit in the north margin, about 148 um from a spare in the
+       south strip, so a fix on a tile path would find no spare near it.
+     - high
+     - Spare groups cover every area of the row that holds its own cells,
+       the north margin and both end columns included.
+     - the targets script's spare-distance lines at both levels
+   * - P2
+     - A pending row for a missed utilization or spare-distance line would
+       let the release go out unmet.
+     - high
+     - Only a fault of the sign-off command, or a target missed by three
+       well-founded attempts, may stand as pending, and the README then says
+       that the release is not signed off.
+     - the release run's verdicts
+   * - P3
+     - A ``runs/signoff.csv`` recorded from the release run itself is not in
+       the release commit, so the release run's record check compares with
+       older figures and fails on a change of slack.
+     - medium
+     - The figures are recorded from a trial of the same layouts, built from
+       the same committed files, and the release run passes the record check
+       against them.
+     - the record check of the release run
+   * - P4
+     - A metal-only change is compared with a rebuild of the base. If one
+       cell lands elsewhere in the rebuild, the change passes against the
+       rebuild but needs every mask against the released base.
+     - high
+     - The release record gives a digest of each level's base layers
+       (masters, places and orientations of every cell, taps, fill and spares
+       included, and the die), and ``make signoff`` checks it against the
+       digest recorded from the trial.
+     - ``make base-digest`` in the trial and the release run, and its
+       self-test on a moved cell
+   * - P5
+     - A hold repair aimed at a margin, bounded only by the setup margin,
+       still adds the 32 ps buffer ahead of stop 0's tile pin, which has no
+       hold miss.
+     - medium
+     - As L2: hold is repaired only at endpoints that sign-off reports
+       short.
+     - the ECO record's count of hold buffers, and the row's setup slack
+       before and after the stage

@@ -244,7 +244,7 @@ runs/row-route.png: $(ROW_DIR)/eco.odb flow/common/picture.tcl
 
 # Whole sign-off of the final row
 row-signoff: $(ROW_DIR)/final.gds
-	signoff run signoff/row.toml --out build/signoff/row-full -j $(ROW_BACK_THREADS) \
+	signoff run signoff/row.toml $(SIGNOFF_RECORD) --out build/signoff/row-full -j $(ROW_BACK_THREADS) \
 	    > $(ROW_DIR)/reports/signoff.rpt 2>&1 || { tail -8 $(ROW_DIR)/reports/signoff.rpt; false; }
 	tail -3 $(ROW_DIR)/reports/signoff.rpt
 
