@@ -32,15 +32,17 @@ two rows' ``clk`` pins add up to no more than the 915 ps that the 943 ps
 period leaves after 28 ps of setup uncertainty. Take both shares from the
 rows' Liberty views.
 
-The abutment check places two rows from their LEF and Liberty alone. In the
-release run (release-1.1) all 660 ring links (645 lane wires and 15 credit
-and ready wires) met on one layer, with these results.
+The abutment check places two rows from their LEF and functional Liberty
+alone. With the guarded views of the release-1.1 layout, all 660 ring links
+(645 lane wires and 15 credit and ready wires) met on one layer, with these
+results. The guard described under Timing views of the row takes 28 ps of
+setup slack and 31 ps of hold slack from each link.
 
 ========== ================== ================== ==========================
 group      setup slack, SS    hold slack, FF     shares of 380 ps, SS
 ========== ================== ================== ==========================
-lanes      415 ps             103 ps             sender 201, receiver 300 ps
-credits    501 ps             83 ps
+lanes      387 ps             71 ps              sender 224, receiver 305 ps
+credits    473 ps             51 ps
 ========== ================== ================== ==========================
 
 The credit loop across a row end is 18 cycles at most, against 32 entries
@@ -273,7 +275,9 @@ file (row; the stop's are alike)             contents
                                              with the M8 and M9 straps and the
                                              bump sites
 ``ring_row_{slow,typical,fast}.lib``         Liberty at SS, TT and FF,
-                                             functional mode
+                                             functional mode, guarded
+``ring_row_{shift,capture}_{slow,fast}.lib`` Liberty of scan shift and scan
+                                             capture at SS and FF, guarded
 ``ring_row.v``                               the final netlist
 ``ring_row_{SS,TT,FF}.spef``                 parasitics of the final layout
 ``ring_row_{func,mbist,shift,capture}.sdc``  one self-contained SDC a mode
@@ -291,21 +295,100 @@ Liberty and SPEF, and its slack is recorded beside sign-off's in
 ``check/sdc_check.txt``. The scan shift simulation of the handed-off
 netlists checks both chain files.
 
+Timing views of the row
+-----------------------
+
+The row has a Liberty view for each mode and corner. Each one is written
+from the routed row in a session of its own, with that mode's constraints
+and one corner loaded, and then guarded as described below.
+
+========= ============================================ ========= ======================================
+mode      constraints                                  corners   files
+========= ============================================ ========= ======================================
+func      ``scan_mode`` and ``scan_en`` at 0,          SS TT FF  ``ring_row_{slow,typical,fast}.lib``
+          ``clk`` at 943 ps
+shift     ``scan_mode`` and ``scan_en`` at 1, all      SS FF     ``ring_row_shift_{slow,fast}.lib``
+          three clocks at 10 ns on one edge
+capture   ``scan_mode`` at 1, ``scan_en`` timed, all   SS FF     ``ring_row_capture_{slow,fast}.lib``
+          three clocks at 10 ns on one edge
+========= ============================================ ========= ======================================
+
+We give a view per mode rather than one view with the arcs of all three.
+Liberty has no mode on an arc that every timer honours, and arcs of several
+modes on one pin would be timed as the worst of them, so the chip could not
+time its functional paths apart from its scan paths. The chip loads the view
+of the mode it times, as it loads the row's SDC for that mode. The shift and
+capture views also carry arcs on the functional ports, because the kit's
+scan flop has no condition on its data arcs. Those arcs match the functional
+ones, since the clock trees are the same. In capture, ``scan_en`` has setup
+and hold arcs against ``clk``.
+
+Every arc of a view is at least as pessimistic as flat timing of the row at
+its port. The views as written were up to 19 ps optimistic against flat
+timing at the data ports and up to 353 ps at the resets, so each one is guarded by a fixed amount for each kind of arc.
+
+=============================== ========== =======================================
+arc                             guard      widest optimistic gap before the guard
+=============================== ========== =======================================
+setup                           +5 ps      1.1 ps (``apb_pwdata[18]``, SS)
+setup of the three resets       +356 ps    352.7 ps (``tap_trst_n``, func SS)
+hold                            +14 ps     10.2 ps (``scan_en``, capture SS)
+clock-to-output, late           +22 ps     18.9 ps (``scan_out[0]``, SS)
+clock-to-output, early          -18 ps     14.4 ps (``scan_out[13]``, SS)
+=============================== ========== =======================================
+
+Each guard is the widest gap of its kind over all modes, ports and both
+checked corners, rounded up to a whole picosecond, plus 3 ps. The 3 ps
+allow for the chip's own driving cells and loads, which move the table
+lookups, and for a rebuild of the row. The scan outputs leave through the
+lockup latch at the end of each chain, which the model times less exactly
+than the flops behind the other outputs. The resets need a guard of their
+own because their setup arcs credit the capture clock's insertion, while the
+row's constraints bound every reset path as a plain delay that ignores clock
+latency. The guard is applied to the written view by
+``scripts/handoff/guard_view.py``, which holds the figures above, and each
+view's header comment states it.
+
+``make row-view-compare`` checks the guard. It times every port in each mode
+at SS and FF twice against its own clock's edge at the row's pin, with no
+port delay and no uncertainty: once through the view under a one-row top,
+and once flat across the row's and the stops' sign-off netlists and
+parasitics. Both keep the SDC's driving cells, loads, derates and
+exceptions. The check fails on any arc where the view is less pessimistic
+than flat timing, and names the port and the arc. Because the chip derates
+the row's clock-to-output by 5% like its own cells, that guard counts 5%
+more or less in the check. ``make row-view-compare-selftest`` shows the check
+failing on the functional SS view without its guard, on 3,271 arcs, the
+first being the hold at ``tile_inject_flit[287]`` (8.2 ps optimistic).
+
+The least margin of each kind, view minus flat timing, from ``make
+row-view-compare`` on the release-1.1 layout, is given below before and
+after the guard (ps, below 0 is optimistic).
+
+============ =============== =============== =============== =============== ===============
+mode, corner setup           reset setup     hold            clock-to-output clock-to-output
+                                                             late            early
+============ =============== =============== =============== =============== ===============
+func SS      -1.1 / 3.9      -352.7 / 3.3    -8.2 / 5.8      -18.9 / 4.2     -14.4 / 2.7
+func FF      -0.4 / 4.6      -189.0 / 167.0  -6.1 / 7.9      -17.6 / 5.5     -7.1 / 10.0
+shift SS     -1.1 / 3.9      -300.2 / 55.8   -8.2 / 5.8      -18.9 / 4.2     -14.4 / 2.7
+shift FF     -0.4 / 4.6      -183.8 / 172.2  -6.1 / 7.9      -17.6 / 5.5     -7.1 / 10.0
+capture SS   -1.1 / 3.9      -300.2 / 55.8   -10.2 / 3.8     -18.9 / 4.2     -14.4 / 2.7
+capture FF   -0.4 / 4.6      -183.8 / 172.2  -6.1 / 7.9      -17.6 / 5.5     -7.1 / 10.0
+============ =============== =============== =============== =============== ===============
+
 Limits of the views
 -------------------
 
-* The row's Liberty is for functional mode only (``scan_mode`` and
-  ``scan_en`` at 0, neither with an arc). Scan and MBIST timing of the row
-  comes from its SDC for those modes with the netlist and SPEF.
+* The typical views are guarded like the others but are not compared with
+  flat timing, which is run at SS and FF only.
+* The scan views are given at SS and FF only, and MBIST has no view. MBIST
+  timing of the row comes from its SDC with the netlist and SPEF.
 * Setup and hold arcs carry the SDC's 5% derates. Clock-to-output arcs carry
   no derate, and no arc includes clock uncertainty, so the chip applies its
   own derates and uncertainty to the row as to its own cells.
-* Against flat timing of the row in the release run (release-1.1), the
-  Liberty's setup requirements are 1 to 5 ps pessimistic (9 ps at the worst
-  port), its hold requirements up to 3 ps optimistic (8 ps at the worst
-  port), and its clock-to-output delays within 3 ps (8 ps at the worst
-  port). The chip should therefore time the row's inputs with 10 ps of hold
-  margin of its own.
+* The guard was sized on the release-1.1 layout. A new layout is checked by
+  the compare, which fails where a guard falls short.
 * ``fakeregfile_64x64`` has a typical view only. Every macro path and the
   macro power, and with it the IR drop, are estimates. Macro cells carry
   twice the usual derate at every corner.

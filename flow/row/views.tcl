@@ -1,4 +1,4 @@
-# Hand-off views of the routed row for the chip: abstract LEF, and the Liberty of the one corner loaded
+# Hand-off views of the routed row for the chip: abstract LEF, and the Liberty of one mode and the one corner loaded
 
 source flow/row/setup.tcl
 source flow/row/corners.tcl
@@ -9,8 +9,18 @@ file mkdir $views
 
 read_db $::env(STAGE_DIR)/eco.odb
 
-# Functional mode. write_timing_model counts an input's driving cell into every
-# arc it writes, the clock port's too, so the constraints are read with their
+# mode
+set mode $::env(VIEWS_MODE)
+set modes {
+    func    "functional mode (func.sdc, scan_mode and scan_en held at 0)"
+    shift   "scan shift (shift.sdc, scan_mode and scan_en held at 1, clk, pclk and tck at 10 ns on one edge)"
+    capture "scan capture (capture.sdc, scan_mode held at 1, scan_en timed, clk, pclk and tck at 10 ns on one edge)"
+}
+if {![dict exists $modes $mode]} { error "VIEWS_MODE is one of [dict keys $modes], not $mode" }
+if {[file tail $::env(LAYOUT_SDC)] ne "$mode.sdc"} { error "$mode view read with $::env(LAYOUT_SDC)" }
+
+# write_timing_model counts an input's driving cell into every arc it writes,
+# the clock port's too, so the constraints are read with their
 # set_driving_cell left out. The chip drives these pins with its own cells.
 rename set_driving_cell layout_set_driving_cell
 proc set_driving_cell {args} {}
@@ -24,7 +34,7 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 foreach clock {clk pclk tck} {
-    puts [format "Views %s: %s mean register arrival %.1f ps" $corner $clock [mean_clock_arrival $clock]]
+    puts [format "Views %s %s: %s mean register arrival %.1f ps" $mode $corner $clock [mean_clock_arrival $clock]]
 }
 
 # Liberty
@@ -32,21 +42,23 @@ foreach clock {clk pclk tck} {
 # clock-to-output arcs none, and no arc holds the clock uncertainty. A chip
 # that derates the row's instances like its own cells then counts each once,
 # so the header says so.
-set lib $views/${top}_$corner.lib
-write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $lib
+set lib $::env(VIEWS_LIB)
+file mkdir [file dirname $lib]
+set name [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+write_timing_model -corner $corner -library_name $name -cell_name $top $lib
 set file [open $lib]
 set text [read $file]
 close $file
-set note "$top, functional mode ([file tail $::env(LAYOUT_SDC)], scan_mode and scan_en held at 0), $corner corner.\
+set note "$top, [dict get $modes $mode], $corner corner.\
  Setup and hold include the 5% derates, clock-to-output does not; no clock uncertainty; inputs undriven."
 if {[regsub {comment : "";} $text "comment : \"$note\";" text] != 1} { error "no empty comment in $lib" }
 set file [open $lib w]
 puts -nonewline $file $text
 close $file
-puts "Views $corner: wrote $lib"
+puts "Views $mode $corner: wrote $lib"
 
-# LEF, from the slow session alone
-if {$corner eq "slow"} {
+# LEF, from the functional slow session alone
+if {$mode eq "func" && $corner eq "slow"} {
     # write_abstract_lef gives the signal pins on their edges and layers, but its
     # supply pins are only the stubs that the rails and the M6 and M8 straps leave
     # on the east and west edges, and it blocks every layer up to M9, the mesh and

@@ -1,20 +1,33 @@
-# The row's Liberty view against flat timing of the row, port by port, one side and one corner a session
+# The row's Liberty view against flat timing of the row, port by port, one side, mode and corner a session
 
 set side $::env(COMPARE_SIDE)
+set mode $::env(COMPARE_MODE)
 set corner $::env(COMPARE_CORNER)
 set dir $::env(COMPARE_DIR)
+set case ${mode}_$corner
 file mkdir $dir
 
+# Port groups and the clock that each is timed against. scan_mode is held
+# constant in every mode and has no arc.
 set groups {
-    "ring west in"  {ring_west_local_valid ring_west_local_flit* ring_west_express_valid* ring_west_express_flit*}
-    "ring east out" {ring_east_local_valid ring_east_local_flit* ring_east_express_valid* ring_east_express_flit*}
-    "credits"       {ring_east_local_credit* ring_east_local_ready ring_east_express_credit* ring_east_express_ready*
-                     ring_west_local_credit* ring_west_local_ready ring_west_express_credit* ring_west_express_ready*}
-    "tile in"       {tile_inject_valid* tile_inject_flit* tile_eject_credit* tile_eject_ready*}
-    "tile out"      {tile_inject_credit* tile_inject_ready* tile_inject_limit* tile_eject_valid* tile_eject_flit*}
+    "ring west in"  {clk {ring_west_local_valid ring_west_local_flit* ring_west_express_valid* ring_west_express_flit*}}
+    "ring east out" {clk {ring_east_local_valid ring_east_local_flit* ring_east_express_valid* ring_east_express_flit*}}
+    "credits"       {clk {ring_east_local_credit* ring_east_local_ready ring_east_express_credit* ring_east_express_ready*
+                          ring_west_local_credit* ring_west_local_ready ring_west_express_credit* ring_west_express_ready*}}
+    "tile in"       {clk {tile_inject_valid* tile_inject_flit* tile_eject_credit* tile_eject_ready*}}
+    "tile out"      {clk {tile_inject_credit* tile_inject_ready* tile_inject_limit* tile_eject_valid* tile_eject_flit*}}
+    "scan in"       {clk {scan_in*}}
+    "scan out"      {clk {scan_out*}}
+    "scan enable"   {clk {scan_en}}
+    "apb in"        {pclk {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}}
+    "apb out"       {pclk {apb_prdata* apb_pready apb_pslverr}}
+    "tap in"        {tck {tap_tms tap_tdi}}
+    "tap out"       {tck {tap_tdo}}
+    "resets"        {clk {rst_n apb_presetn tap_trst_n}}
 }
+set constant {scan_mode}
 
-# report: both sides' figures, group by group
+# report: both sides' figures, group by group, and every optimistic arc
 if {$side eq "report"} {
     proc load {file} {
         if {![file readable $file]} { puts "Compare: FAIL, missing $file"; exit 2 }
@@ -25,60 +38,104 @@ if {$side eq "report"} {
             set fields [split $line ,]
             if {[llength $fields] != 5} { puts "Compare: FAIL, unparsed line in $file: $line"; exit 2 }
             lassign $fields port group direction first second
+            foreach value [list $first $second] {
+                if {$value ne "none" && ![string is double -strict $value]} {
+                    puts "Compare: FAIL, unparsed figure in $file: $line"
+                    exit 2
+                }
+            }
             dict set figures $port [list $group $direction $first $second]
         }
         close $channel
         if {![dict size $figures]} { puts "Compare: FAIL, no ports in $file"; exit 2 }
         return $figures
     }
-    set abstract [load $dir/abstract_$corner.csv]
-    set flat [load $dir/flat_$corner.csv]
+    set abstract [load $dir/abstract_$case.csv]
+    set flat [load $dir/flat_$case.csv]
     if {[lsort [dict keys $abstract]] ne [lsort [dict keys $flat]]} {
-        puts "Compare: FAIL, the two sides list different ports"
+        puts "Compare $mode $corner: FAIL, the two sides list different ports"
         exit 2
     }
 
-    # Setup, hold and the later clock-to-output are worst at their largest, the
-    # earlier clock-to-output at its smallest.
+    # Margin is how far the view is pessimistic against flat timing: setup,
+    # hold and the late clock-to-output are worse when larger, the early
+    # clock-to-output when smaller. A negative margin is an optimistic arc.
     set quantities {
-        input  0 setup     max
-        input  1 hold      max
-        output 0 "c2o max" max
-        output 1 "c2o min" min
+        input  0 setup     1
+        input  1 hold      1
+        output 0 "c2o max" 1
+        output 1 "c2o min" -1
     }
-    puts [format "Compare %s: ps against the clk pin; worst of each group, and the widest per-port gap (abstract - flat)" $corner]
-    puts [format "%-14s %-8s %6s %9s %9s %8s %8s  %s" group figure ports abstract flat diff "port gap" "at port"]
+    puts [format "Compare %s %s: ps against the group's clock pin; worst of each group, and the least per-port margin\
+        (view - flat, negated for c2o min; below 0 is optimistic)" $mode $corner]
+    puts [format "%-14s %-8s %6s %9s %9s %8s %8s  %s" group figure ports view flat diff margin "at port"]
     set untimed 0
-    dict for {group patterns} $groups {
-        foreach {direction index name pick} $quantities {
+    set unused {}
+    set optimistic {}
+    set least {}
+    dict for {group entry} $groups {
+        foreach {direction index name sense} $quantities {
             set values {abstract {} flat {}}
             set count 0
-            set gap 0.0
-            set gap_port ""
-            dict for {port entry} $abstract {
-                lassign $entry port_group port_direction
+            set margin ""
+            set margin_port ""
+            dict for {port figures} $abstract {
+                lassign $figures port_group port_direction
                 if {$port_group ne $group || $port_direction ne $direction} continue
-                set from_view [lindex $entry [expr {2 + $index}]]
+                set from_view [lindex $figures [expr {2 + $index}]]
                 set from_flat [lindex [dict get $flat $port] [expr {2 + $index}]]
+                if {$from_view eq "none" && $from_flat eq "none"} {
+                    dict incr unused "$group $name"
+                    continue
+                }
                 if {$from_view eq "none" || $from_flat eq "none"} {
-                    puts "Compare $corner: $port has no $name path on the [expr {$from_view eq "none" ? "abstract" : "flat"}] side"
+                    puts "Compare $mode $corner: $port has no $name path on the [expr {$from_view eq "none" ? "view" : "flat"}] side"
                     incr untimed
                     continue
                 }
                 incr count
                 dict lappend values abstract $from_view
                 dict lappend values flat $from_flat
-                if {abs($from_view - $from_flat) > abs($gap)} { set gap [expr {$from_view - $from_flat}]; set gap_port $port }
+                set gap [expr {$sense * ($from_view - $from_flat)}]
+                if {$margin eq "" || $gap < $margin} { set margin $gap; set margin_port $port }
+                if {$gap < 0} { lappend optimistic [list $gap $port $name $from_view $from_flat] }
             }
             if {!$count} continue
-            set worst_abstract [tcl::mathfunc::$pick {*}[dict get $values abstract]]
+            set pick [expr {$sense > 0 ? "max" : "min"}]
+            set worst_view [tcl::mathfunc::$pick {*}[dict get $values abstract]]
             set worst_flat [tcl::mathfunc::$pick {*}[dict get $values flat]]
             puts [format "%-14s %-8s %6d %9.1f %9.1f %8.1f %8.1f  %s" $group $name $count \
-                $worst_abstract $worst_flat [expr {$worst_abstract - $worst_flat}] $gap $gap_port]
+                $worst_view $worst_flat [expr {$worst_view - $worst_flat}] $margin $margin_port]
+            if {![dict exists $least $name] || $margin < [lindex [dict get $least $name] 0]} {
+                dict set least $name [list $margin $margin_port]
+            }
         }
     }
-    if {$untimed} { puts "Compare $corner: FAIL, $untimed port figures untimed on one side"; exit 1 }
-    puts "Compare $corner: every port timed on both sides"
+    dict for {key count} $unused {
+        puts "Compare $mode $corner: $key, $count ports with no arc on either side"
+    }
+    foreach name {setup hold "c2o max" "c2o min"} {
+        if {![dict exists $least $name]} {
+            puts "Compare $mode $corner: $name, no arc timed on both sides"
+            continue
+        }
+        lassign [dict get $least $name] margin port
+        puts [format "Compare %s %s: %s least margin %.1f ps at %s" $mode $corner $name $margin $port]
+    }
+    if {![dict size $least]} { puts "Compare $mode $corner: FAIL, no arc timed"; exit 1 }
+    if {$untimed} { puts "Compare $mode $corner: FAIL, $untimed port figures timed on one side only" }
+    set shown 0
+    foreach arc [lsort -real -index 0 $optimistic] {
+        lassign $arc gap port name from_view from_flat
+        if {[incr shown] > 20} break
+        puts [format "Compare %s %s: FAIL, %s at %s is %.1f ps optimistic (view %.1f, flat %.1f)" \
+            $mode $corner $name $port [expr {-$gap}] $from_view $from_flat]
+    }
+    if {[llength $optimistic]} {
+        puts "Compare $mode $corner: FAIL, [llength $optimistic] arcs optimistic against flat timing"
+    }
+    if {$untimed || [llength $optimistic]} { exit 1 }
+    puts "Compare $mode $corner: PASS, every arc timed on both sides and at least as pessimistic as flat timing"
     exit 0
 }
 
@@ -126,29 +183,30 @@ if {$side eq "flat"} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/row/func.sdc
+read_sdc constraints/row/$mode.sdc
 
-# Every port of a group is timed against the clk edge at the row's clk pin,
-# with no port delay and no uncertainty, so that its slack gives the port's
-# setup, hold or clock-to-output. Both sides keep the SDC's driving cells,
-# loads and derates, as a chip applies them to the view.
+# Every port of a group is timed against its clock's edge at the row's clock
+# pin, with no port delay and no uncertainty, so that its slack gives the
+# port's setup, hold or clock-to-output. Both sides keep the SDC's driving
+# cells, loads, derates and exceptions, as a chip applies them to the view.
 set_clock_uncertainty 0 [all_clocks]
-set period [get_property [get_clocks clk] period]
 proc timed {slack} { expr {[string is double -strict $slack] && abs($slack) < 1e6} }
-set file [open $dir/${side}_$corner.csv w]
+set covered {}
+set file [open $dir/${side}_$case.csv w]
 puts $file "port,group,direction,first,second"
-dict for {group patterns} $groups {
-    set ports [get_ports $patterns]
+dict for {group entry} $groups {
+    lassign $entry clock patterns
+    set period [get_property [get_clocks $clock] period]
+    set ports [get_ports -quiet $patterns]
+    if {![llength $ports]} { puts "Compare $side $mode $corner: FAIL, no ports match $group"; exit 2 }
     set inputs [get_ports -quiet $patterns -filter "direction == input"]
     set outputs [get_ports -quiet $patterns -filter "direction == output"]
-    if {[llength $inputs]} {
-        unset_input_delay -clock clk $inputs
-        set_input_delay 0 -clock clk $inputs
+    foreach other {clk pclk tck} {
+        if {[llength $inputs]} { unset_input_delay -clock $other $inputs }
+        if {[llength $outputs]} { unset_output_delay -clock $other $outputs }
     }
-    if {[llength $outputs]} {
-        unset_output_delay -clock clk $outputs
-        set_output_delay 0 -clock clk $outputs
-    }
+    if {[llength $inputs]} { set_input_delay 0 -clock $clock $inputs }
+    if {[llength $outputs]} { set_output_delay 0 -clock $clock $outputs }
     foreach port $ports {
         set late [get_property $port slack_max]
         set early [get_property $port slack_min]
@@ -156,7 +214,20 @@ dict for {group patterns} $groups {
         set first [expr {[timed $late] ? $period - $late : "none"}]
         set second [expr {![timed $early] ? "none" : $direction eq "input" ? -$early : $early}]
         puts $file [join [list [get_full_name $port] $group $direction $first $second] ,]
+        dict set covered [get_full_name $port] 1
     }
-    puts "Compare $side $corner: $group, [llength $inputs] inputs and [llength $outputs] outputs"
+    puts "Compare $side $mode $corner: $group against $clock, [llength $inputs] inputs and [llength $outputs] outputs"
 }
 close $file
+
+# every port but the clocks and the constant ones belongs to a group
+set left {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in {clk pclk tck} || $name in $constant || [dict exists $covered $name]} continue
+    lappend left $name
+}
+if {[llength $left]} {
+    puts "Compare $side $mode $corner: FAIL, [llength $left] ports in no group, such as [lrange $left 0 4]"
+    exit 2
+}

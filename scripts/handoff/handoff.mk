@@ -37,7 +37,9 @@ handoff_files = $(HANDOFF_DIR)/$(1)/$(2).gds $(HANDOFF_DIR)/$(1)/$(2).lef \
 	$(foreach corner,slow typical fast,$(HANDOFF_DIR)/$(1)/$(2)_$(corner).lib) \
 	$(HANDOFF_DIR)/$(1)/$(2).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/$(2).scan_chains.txt
-HANDOFF_FILES := $(call handoff_files,stop,ring_stop) $(call handoff_files,row,ring_row)
+# the row's scan shift and capture views, at SS and FF
+HANDOFF_ROW_SCAN_LIBS := $(foreach mode,shift capture,$(foreach corner,slow fast,$(HANDOFF_DIR)/row/ring_row_$(mode)_$(corner).lib))
+HANDOFF_FILES := $(call handoff_files,stop,ring_stop) $(call handoff_files,row,ring_row) $(HANDOFF_ROW_SCAN_LIBS)
 HANDOFF_CHECKS := $(foreach level,stop row,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
 	$(HANDOFF_CHECK_DIR)/$(level)_$(mode)_$(corner).log)))
 
