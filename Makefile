@@ -207,11 +207,17 @@ $(STOP_BUILD)/reports/modes_final_%.rpt: $(STOP_BUILD)/eco.odb $(STOP_MODE_SCRIP
 	$(stop_env) STAGE=eco MODE=$* MODE_SDC=constraints/stop/$*.sdc $(TIMING) flow/stop/report_modes.tcl > $@ 2>&1
 
 # Pictures for the run record: the routed stop and the global-route congestion map
-stop-pictures: runs/stop-route.png runs/stop-congestion.png
+# Spare cells and revision ties, marked on the final layouts
+SPARE_PICTURE_MARK := spare_* *revision*
+stop-pictures: runs/stop-route.png runs/stop-congestion.png runs/stop-spares.png
 runs/stop-route.png: $(STOP_BUILD)/eco.odb flow/common/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(STOP_BUILD)/eco.def PICTURE=$@ PICTURE_RESOLUTION=0.28 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -threads 1 -exit flow/common/picture.tcl > $(STOP_BUILD)/logs/picture_route.log 2>&1
+runs/stop-spares.png: $(STOP_BUILD)/eco.odb flow/common/picture_spares.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(STOP_BUILD)/eco.def PICTURE=$@ PICTURE_RESOLUTION=0.1 PICTURE_MARK='$(SPARE_PICTURE_MARK)' PICTURE_MARK_MARGIN=0.6 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit flow/common/picture_spares.tcl > $(STOP_BUILD)/logs/picture_spares.log 2>&1
 runs/stop-congestion.png: $(STOP_BUILD)/route_detail.odb flow/stop/congestion.py
 	@mkdir -p $(@D)
 	python3 flow/stop/congestion.py $(STOP_BUILD)/reports/congestion_map.txt $@
@@ -276,7 +282,7 @@ test-early-row: row-early
 
 .PHONY: signoff stop-traffic row-traffic stop-release row-release
 SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds row-signoff
-SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic row-flat-timing row-abstract row-bump-grid row-view-compare row-abutment \
+SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic row-flat-timing row-abstract row-bump-grid row-view-compare row-view-compare-selftest row-abutment \
 	sim-netlist targets targets-selftest handoff base-digest base-digest-selftest
 SIGNOFF_RELEASE_STEPS := stop-release row-release
 

@@ -237,7 +237,10 @@ signoff/row.scan_chains.txt: $(ROW_DIR)/place_global.odb
 	mv $@.new $@
 
 # Picture of the routed row for the run record
-row-picture: runs/row-route.png
+row-picture: runs/row-route.png runs/row-spares.png
+runs/row-spares.png: $(ROW_DIR)/eco.odb flow/common/picture_spares.tcl
+	$(ROW_BACK_ENV) PICTURE_DEF=$(ROW_DIR)/eco.def PICTURE=$@ PICTURE_RESOLUTION=0.5 PICTURE_MARK='$(SPARE_PICTURE_MARK)' PICTURE_MARK_MARGIN=1.5 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit flow/common/picture_spares.tcl > $(ROW_DIR)/picture_spares.log 2>&1
 runs/row-route.png: $(ROW_DIR)/eco.odb flow/common/picture.tcl
 	$(ROW_BACK_ENV) PICTURE_DEF=$(ROW_DIR)/eco.def PICTURE=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -threads 1 -exit flow/common/picture.tcl > $(ROW_DIR)/picture.log 2>&1
