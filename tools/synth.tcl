@@ -17,6 +17,11 @@ set_design_rules -same_polarity
 
 read_slang -top $top {*}$::env(SYNTH_RTL)
 link_design $top
+
+# Revision cells stay as written, the unread cell of each pair too, so that a
+# metal change can move a version bit from one cell to the other.
+set_dont_touch [get_cells -quiet -hierarchical *u_revision_*.u_*]
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $::env(SYNTH_STAGES)
