@@ -5,6 +5,7 @@
     "rtl/common/sync_2ff.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_64x64.sv",
+    "rtl/common/revision_bit.sv",
     "rtl/stop/stop_config.sv",
     "rtl/stop/stop_input.sv",
     "rtl/stop/stop_buffer.sv",

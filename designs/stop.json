@@ -34,6 +34,7 @@
     "files": [
       "rtl/common/sync_2ff.sv",
       "rtl/common/reset_sync.sv",
+      "rtl/common/revision_bit.sv",
       "rtl/row/row_reset.sv",
       "rtl/row/row_ring_retime.sv",
       "rtl/row/row_mbist_result_copy.sv",

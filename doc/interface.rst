@@ -398,6 +398,46 @@ stopped during the run. While a start is not yet acknowledged by the clk
 side, a further MBIST_START Update-DR is ignored. After a clk reset the copy
 reads done 0 until the next run ends. A TAP reset leaves the copy as it was.
 
+IDCODE version
+~~~~~~~~~~~~~~
+
+Bits 27:0 of IDCODE are constants of the RTL (part number 0x0050,
+manufacturer 0 and the 1 that IEEE 1149.1 puts in bit 0). Bits 31:28 hold the
+version, and each of them comes from a revision cell: a tie-high
+(``TIEHIx1_ASAP7_75t_R``) and a tie-low (``TIELOx1_ASAP7_75t_R``) cell of the
+kit, abutted in one row of the south strip next to the bit's capture flop. The
+bit's net is on one cell of the pair, and the other cell's output is left
+open. Release 1.2 is version 1, so IDCODE captures 0x10050001.
+
+======== =============================== ============ =====
+IDCODE   instances                       net on       value
+======== =============================== ============ =====
+bit 28   ``u_tap.u_revision_0.u_high``,  ``u_high``   1
+         ``u_tap.u_revision_0.u_low``
+bit 29   ``u_tap.u_revision_1.u_high``,  ``u_low``    0
+         ``u_tap.u_revision_1.u_low``
+bit 30   ``u_tap.u_revision_2.u_high``,  ``u_low``    0
+         ``u_tap.u_revision_2.u_low``
+bit 31   ``u_tap.u_revision_3.u_high``,  ``u_low``    0
+         ``u_tap.u_revision_3.u_low``
+======== =============================== ============ =====
+
+The names are those of the netlist and the layout, where the hierarchy is
+flattened with dots. Synthesis keeps all eight cells, the unused one of each
+pair too, and from global placement on they are fixed and dont_touch, so that
+no repair removes, resizes, buffers or moves them.
+
+A metal revision flips a bit by moving its net from the output of one cell
+of the pair to the output of the other: from ``u_low`` to ``u_high`` sets the
+bit, and the reverse clears it. Every cell keeps its master, place and
+orientation, so only metal and via layers change. Version 2 (IDCODE
+0x20050001), for example, moves the net of bit 28 from ``u_revision_0.u_high``
+to ``u_revision_0.u_low`` and the net of bit 29 from ``u_revision_1.u_low`` to
+``u_revision_1.u_high``. The RTL follows in the same revision: the
+``TieHigh`` parameter of each ``revision_bit`` instance in ``row_tap`` names
+the cell that drives the bit, and the testbench's expected IDCODE changes with
+it.
+
 MBIST
 -----
 

@@ -20,7 +20,9 @@ module row_tap (
   input  logic [47:0] result_flags
 );
 
-  localparam logic [31:0] IdCode = 32'h1005_0001;
+  // IDCODE bits 27:0 hold part number 0x0050, manufacturer 0 and the fixed 1.
+  // The version in bits 31:28 comes from the revision cells.
+  localparam logic [27:0] IdCodeFixed = 28'h005_0001;
 
   localparam logic [3:0] InstrIdcode = 4'b0001;
   localparam logic [3:0] InstrMbistStart = 4'b1000;
@@ -62,10 +64,28 @@ module row_tap (
   logic        status_done;
   logic [47:0] status_flags;
   logic        dr_out;
+  logic [3:0]  version;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic        status_busy;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Version 1, one revision cell per bit
+  revision_bit #(.TieHigh(1'b1)) u_revision_0 (
+    .value (version[0])
+  );
+
+  revision_bit #(.TieHigh(1'b0)) u_revision_1 (
+    .value (version[1])
+  );
+
+  revision_bit #(.TieHigh(1'b0)) u_revision_2 (
+    .value (version[2])
+  );
+
+  revision_bit #(.TieHigh(1'b0)) u_revision_3 (
+    .value (version[3])
+  );
 
   // Controller
   always_comb begin
@@ -125,7 +145,7 @@ module row_tap (
   // Data registers
   always_ff @(posedge tck) begin
     if (state_q == CaptureDr && sel_idcode) begin
-      dr_q <= {17'd0, IdCode};
+      dr_q <= {17'd0, version, IdCodeFixed};
     end else if (state_q == CaptureDr && sel_stat) begin
       dr_q <= {status_flags, status_done};
     end else if (state_q == ShiftDr && sel_idcode) begin

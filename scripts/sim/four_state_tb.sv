@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Control outputs of the row after reset, from an unknown start
+// Control outputs and IDCODE of the row after reset, from an unknown start
 module tb;
 
   // Minimum reset lengths
@@ -120,6 +120,40 @@ module tb;
              $countbits(tile_eject_flit, 'x, 'z), $countbits(apb_prdata, 'x, 'z));
   endtask
 
+  // IDCODE through the TAP, from Test-Logic-Reset. TMS changes on the falling
+  // edge of TCK and TDO is taken on the rising one.
+  localparam logic [31:0] IDCODE = 32'h1005_0001;
+
+  task automatic tap_step(logic tms_value, output logic tdo_value);
+    @(negedge tck);
+    tap_tms = tms_value;
+    @(posedge tck);
+    tdo_value = tap_tdo;
+  endtask
+
+  task automatic check_idcode();
+    logic [31:0] value;
+    logic ignored;
+
+    // Run-Test/Idle, Select-DR-Scan, Capture-DR, Shift-DR
+    tap_step(1'b0, ignored);
+    tap_step(1'b1, ignored);
+    tap_step(1'b0, ignored);
+    tap_step(1'b0, ignored);
+    for (int index = 0; index < 32; index++) begin
+      tap_step(index == 31, value[index]);
+    end
+
+    // Exit1-DR on the last bit, then Update-DR and Run-Test/Idle
+    tap_step(1'b1, ignored);
+    tap_step(1'b0, ignored);
+
+    if (value !== IDCODE) begin
+      failures++;
+    end
+    $display("%0.1f ns: IDCODE reads %h, expected %h", $realtime, value, IDCODE);
+  endtask
+
   string tck_mode = "running";
   string omitted_reset = "";
 
@@ -157,11 +191,12 @@ module tb;
     check_outputs("after reset");
     #(SETTLE_NS);
     check_outputs("later");
+    check_idcode();
 
     if (failures == 0) begin
       $display("FOUR STATE PASS");
     end else begin
-      $error("FOUR STATE FAIL %0d unknown control ports", failures);
+      $error("FOUR STATE FAIL %0d unknown control ports or a wrong IDCODE", failures);
     end
     $finish;
   end

@@ -5,6 +5,8 @@ SIM_SEED ?= 1
 SIM_CELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 SIM_CELL_MODELS := $(sort $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_*.v)) $(SIM_CELL_DIR)/empty.v
 SIM_MACRO_MODELS := models/sram_fault.sv models/fakeregfile_64x64.sv
+# tie cells of the revision, which the RTL instantiates
+SIM_TIE_MODELS := $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_*.v)
 SIM_ROW_RTL := $(call json_list,designs/row.json,["files"])
 SIM_ROW_RTL_ONLY := $(filter-out rtl/stop/%,$(SIM_ROW_RTL))
 SIM_BENCH := $(call json_list,designs/row.json,["bench"]["files"])
@@ -22,9 +24,9 @@ SIM_ROW_ORDER ?=
 sim_run = SIMULATE='$(SIMULATE)' scripts/sim/run_sim.sh
 sim_list = printf '%s\n' $(2) > $(1)
 
-.PHONY: sim-scan-stop sim-scan-row sim-four-state sim-mbist-netlist sim-netlist
+.PHONY: sim-scan-stop sim-scan-row sim-four-state sim-idcode-selftest sim-mbist-netlist sim-netlist
 
-sim-netlist: sim-scan-stop sim-scan-row sim-four-state sim-mbist-netlist
+sim-netlist: sim-scan-stop sim-scan-row sim-four-state sim-idcode-selftest sim-mbist-netlist
 
 # The netlists and chain files are read where the flows leave them and are not
 # prerequisites here, because their rules would start the layout flows again.
@@ -57,13 +59,13 @@ sim-scan-row:
 	$(sim_run) $(SIM_DIR)/scan_row.log "SCAN PASS" "SCAN FAIL" \
 	    $(SIMULATE_FILES) $(SIM_DIR)/scan_row.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $(SIMULATE_NETLIST) +seed=$(SIM_SEED) +macro_clock_free
 
-# Control outputs after reset: the RTL, the synthesized row and the final row,
-# each with TCK running and stopped during tap_trst_n
+# Control outputs after reset and IDCODE: the RTL, the synthesized row and the
+# final row, each with TCK running and stopped during tap_trst_n
 sim-four-state:
 	@mkdir -p $(SIM_DIR)
 	$(sim_cells) $(SIM_DIR)/row_synth.v $(SIM_ROW_SYNTH) $(SIM_STOP_NETLIST)
 	$(sim_row_cells)
-	$(call sim_list,$(SIM_DIR)/four_state_rtl.f,$(SIM_MACRO_MODELS) models/ICGx1_ASAP7_75t_R.sv $(SIM_ROW_RTL) scripts/sim/four_state_tb.sv)
+	$(call sim_list,$(SIM_DIR)/four_state_rtl.f,$(SIM_MACRO_MODELS) models/ICGx1_ASAP7_75t_R.sv $(SIM_TIE_MODELS) $(SIM_ROW_RTL) scripts/sim/four_state_tb.sv)
 	$(call sim_list,$(SIM_DIR)/four_state_synth.f,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SIM_DIR)/row_synth.v scripts/sim/four_state_tb.sv)
 	$(call sim_list,$(SIM_DIR)/four_state_final.f,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SIM_DIR)/row_final.v scripts/sim/four_state_tb.sv)
 	@failed=0; for design in rtl synth final; do for tck in running stopped; do \
@@ -72,6 +74,22 @@ sim-four-state:
 	        $(SIMULATE_FILES) $(SIM_DIR)/four_state_$$design.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $$options +tck=$$tck \
 	    || failed=$$((failed + 1)); \
 	done; done; [ $$failed -eq 0 ] || { echo "sim-four-state: $$failed of 6 runs failed"; false; }
+
+# The IDCODE read must fail on the final row with version bit 28 moved to its
+# tie-low cell, as a metal revision would move it, and read 00050001.
+sim-idcode-selftest:
+	@mkdir -p $(SIM_DIR)
+	$(sim_row_cells)
+	python3 scripts/sim/revision_flip.py --bit 0 $(SIM_DIR)/row_final.v $(SIM_DIR)/row_flipped.v
+	$(call sim_list,$(SIM_DIR)/four_state_flipped.f,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SIM_DIR)/row_flipped.v scripts/sim/four_state_tb.sv)
+	@if $(sim_run) $(SIM_DIR)/four_state_flipped.log "FOUR STATE PASS" "FOUR STATE FAIL" \
+	    $(SIMULATE_FILES) $(SIM_DIR)/four_state_flipped.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $(SIMULATE_NETLIST) +tck=running; then \
+	    echo "sim-idcode-selftest: FAIL, the flipped netlist passed"; false; \
+	elif grep -q "IDCODE reads 00050001, expected 10050001" $(SIM_DIR)/four_state_flipped.log; then \
+	    echo "sim-idcode-selftest: PASS, the flipped netlist reads IDCODE 00050001 and fails"; \
+	else \
+	    echo "sim-idcode-selftest: FAIL, the flipped netlist failed, but not on IDCODE 00050001"; false; \
+	fi
 
 # MBIST run of the row testbench: the stop's netlist in the row RTL, then the final row
 sim-mbist-netlist:
