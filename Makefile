@@ -57,7 +57,7 @@ stop_env = STAGE_DIR=$(STOP_BUILD) LAYOUT_SDC=$(STOP_LAYOUT_SDC)
 
 $(eval $(call content_stamp,$(STOP_BUILD)/stamps/synth.md5,$(STOP_RTL) $(STOP_CONSTRAINTS) tools/synth.tcl,$(STOP_SETTINGS)))
 $(eval $(call content_stamp,$(STOP_BUILD)/stamps/floorplan.md5,$(STOP_FLOW_COMMON) flow/stop/floorplan.tcl flow/stop/pdn.tcl flow/stop/scan_swap.tcl,$(STOP_SETTINGS)))
-$(eval $(call content_stamp,$(STOP_BUILD)/stamps/place_global.md5,$(STOP_FLOW_COMMON) $(STOP_CONSTRAINTS) flow/stop/place_global.tcl flow/stop/scan_stitch.tcl,$(STOP_SETTINGS)))
+$(eval $(call content_stamp,$(STOP_BUILD)/stamps/place_global.md5,$(STOP_FLOW_COMMON) $(STOP_CONSTRAINTS) flow/stop/place_global.tcl flow/stop/scan_stitch.tcl flow/stop/spares.tcl,$(STOP_SETTINGS)))
 $(eval $(call content_stamp,$(STOP_BUILD)/stamps/place_detail.md5,$(STOP_FLOW_COMMON) $(STOP_CONSTRAINTS) flow/stop/place_detail.tcl,$(STOP_SETTINGS)))
 $(eval $(call content_stamp,$(STOP_BUILD)/stamps/timing.md5,$(STOP_FLOW_COMMON) $(STOP_CONSTRAINTS) flow/stop/report_timing.tcl,$(STOP_SETTINGS)))
 

@@ -753,6 +753,167 @@ repair on extracted wires sat at the end of routing before, on the flow's own
 extraction; in the ECO stage it works against the parasitics and modes that
 sign-off judges.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic fix found once the layout is
+final can be made in metal alone. The fix takes a spare near the logic that
+it changes, moves the spare's inputs off their tie cells onto the logic's
+nets and connects its output. Every placed cell keeps its master, place and
+orientation, which is what sign-off's frozen check with
+``keep = ["base_layers"]`` asks of a metal-only change.
+
+Group
+~~~~~
+
+The spares come in groups, and every group at both levels holds the same
+eleven cells.
+
+============ ===== ============================================ ==========
+cell         count use in a fix                                 area (um2)
+============ ===== ============================================ ==========
+NAND2x1      1     any small function, with the inverters       0.087
+NOR2x1       1     any small function, with the inverters       0.087
+INVx1        2     a polarity change, or a buffer as a pair     0.087
+AOI22x1      1     a two-way mux or an and-or term in one cell  0.146
+OAI22x1      1     the or-and form of the same                  0.146
+XOR2x2       1     a compare bit or a controlled inverter       0.160
+BUFx2        1     a repeater or a hold delay                   0.073
+DFFHQNx1     1     one more register or pipeline stage          0.292
+TIELOx1      1     the group's low tie                          0.044
+TIEHIx1      1     the group's high tie                         0.044
+group        11                                                 1.166
+============ ===== ============================================ ==========
+
+All of them are RVT, like nearly all of both levels' logic, in x1 sizes,
+because synthesis keeps the xp sizes out. We take XOR2x2 because in this kit
+it is narrower than XOR2x1 (0.594 um against 0.648 um). A group has one flop
+only, since the flop alone is a quarter of the group's area. The flop is the
+plain DFFHQNx1 and never a scan flop, so the scan stitching, which takes only
+the SDF cells, leaves it off the chains. The 16 chains keep their lengths,
+counted without spares: 257 to 258 flops in the stop and 2,253 to 2,254 in
+the row.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Group ``n`` has its own tie cells ``spare_n_tie_low`` and
+``spare_n_tie_high``, which drive the nets ``spare_n_low`` and
+``spare_n_high``. The inputs of the NAND2 and the AOI22 are tied high, and
+every other input, the flop's D pin included, is tied low. No spare output
+has a net. The other cells are named by group and kind (``spare_3_nand``,
+``spare_3_inv_b``, ``spare_3_flop``), so a fix and the frozen check find
+every one of them by the prefix ``spare_``.
+
+To use a spare, an ECO takes its input pins off the tie net, connects them
+and its output to the logic and routes the changed nets. Nothing is placed,
+moved or removed. The tie cells stay where they are, even once their whole
+group is in use.
+
+Keeping them
+~~~~~~~~~~~~
+
+The spare stage runs in global placement, right after the scan chains are
+stitched, and the legalizer then puts the groups on free sites along with
+the rest of the logic. Every spare, its tie cells and its tie nets carry
+dont_touch in the database, so the repairs, the buffering, the clock tree
+and the ECO stage never remove, resize or buffer them. The spare flops alone
+leave dont_touch while their clock tree is built, because the tree builder
+will not move the clock pin of a kept flop, and take it back right after.
+
+The spare stage writes its list of cells to the build folder
+(``spares.txt``), and the targets script compares each level's final layout
+with it. Every listed cell must be there with its own master and placed,
+nothing else may carry the prefix, the tie nets may reach their own group
+only, and no spare pin but a flop's clock may be on any other net.
+
+Flip-flop clocks
+~~~~~~~~~~~~~~~~
+
+The spare flops sit on the clock tree like every other register, with D
+tied low. We built the stop's tree both ways from the same placed stop of
+the spare trial build, once as the flow does it and once with the 18 spare
+flops' clock pins tied low.
+
+=============================== =================== ===================
+stop, clock tree stage          flops on the tree   clock pins tied
+=============================== =================== ===================
+tree wire                       5,207 um            5,035 um
+latency by the builder (slow)   162.4 to 169.0 ps   153.6 to 171.2 ps
+mean register arrival (slow)    160.3 ps            152.8 ps
+register skew by the timer      33.3 ps             46.5 ps
+worst setup after repair (slow) +58.9 ps            +23.4 ps
+=============================== =================== ===================
+
+On the tree, the flops add 172 um (3.4%) of tree wire and 8.5 fF of clock
+pin load. With the wire at 0.17 fF/um that is about 38 fF switched every
+cycle, or about 20 uW at 0.7 V and 1.06 GHz before the flops' own internal
+clock power, against the stop's 27 mW. The builder balanced the tree 7.5 ps
+later and tighter, well inside the stop's insertion target (155.6 ps at the
+final stage). The difference in setup slack is the builder's doing and not
+a cost of either choice, but it shows that the extra sinks do not hurt.
+
+With tied clock pins the tree pays nothing, but the timer sees unclocked
+register pins, which the flow's constraint checks reject, and a fix that
+uses such a flop must bring a clock wire from the nearest leaf and add a
+sink to a leaf that was balanced without it. We keep the flops on the tree,
+because a fix then needs only the D and Q wires, and the new register is
+clocked like its neighbours.
+
+Placement and distance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stop has a grid of three columns by six rows, 18 groups. The columns
+stand in the middle of the west side (x = 7.7 um), of the macro channel
+(33.2 um) and of the east side (58.8 um), so they pass the macro columns on
+both sides, and the rows are a sixth of the core height apart (24.57 um).
+The lowest row lies in the south MBIST band, the next three beside the
+macros and the top two in the north injection and ejection band. No cell is
+farther than 12.75 um across and 12.3 um up from a column and row crossing,
+25 um in all.
+
+The row has 12 groups along the south strip at a 50 um pitch, on its rows at
+11.07 and 11.34 um, between the unit regions below and the clock trunk sites
+above. Another 12 stand at the same pitch in the two lowest rows of the
+north margin, under the tile port buffers, and each end column holds four,
+37.1 um apart. The farthest cells, at the bottom of the strip halfway
+between two groups, lie 25 um across and 11 um up from one, 36 um in all.
+
+Every standard cell (taps, fill and decap aside) must lie within the
+distance below of a spare of each of the eight kinds in the table above, the
+tie cells not counted. The targets script measures it on each level's final
+layout, from placement origin to placement origin, as the sum of the
+distances across and up.
+
+===== ====== ====== ==== ===== ========== ================= ======== =====
+level groups spares ties cells area (um2) share of cells    largest  limit
+===== ====== ====== ==== ===== ========== ================= ======== =====
+stop  18     162    36   198   21.0       0.96% of 20,675   25.3 um  30 um
+row   32     288    64   352   37.3       1.51% of 23,257   35.8 um  40 um
+===== ====== ====== ==== ===== ========== ================= ======== =====
+
+The share counts every placed standard cell of the level's final layout,
+spares included. The figures are from the spare trial build.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The stop's set is about 1% of its placed cells and takes 21.0 um2, 0.22
+points of utilization. Its outline is unchanged. In the spare trial build
+sign-off read 46.00% before the ECO stage and 46.54% after it, because the
+release 1.1 ECO stage added 624 hold buffers for a single end that was
+0.4 ps short. The stop therefore meets its limit of 46% +- 0.5 only with an
+ECO stage that repairs no more than sign-off's misses, which leaves it near
+46.0%. Should it need more room, four more rows (1.08 um) give 70.6 um2 of
+core, 0.34 points less, and a die of 9,943 um2 within the goal of 9,950 um2.
+They would move the row's floorplan, pins and bump grid, so they are not
+taken.
+
+The row's set is larger than 1% because the row has room. Its die is set by
+the stops, and its own rows stay 12% (strip) and 21% (end columns and
+margin) full with the spares in, so neither the outline nor the bump grid
+changes.
+
 Test
 ----
 
@@ -849,7 +1010,8 @@ the row with its lockup and ``scan_en`` lines, the SLVT share (at most 35% of
 cells), the routed stop's utilization (46% within half a point), channel
 widths, pin sides, chain lengths, IR at the uniform-traffic workload beside
 sign-off's MBIST window, skew and insertion delay, the cell counts against
-the estimates, and for the hand-off the comparison of the row's Liberty with
+the estimates, the count of spare cells and their largest distance from
+any cell at each level, and for the hand-off the comparison of the row's Liberty with
 flat timing, the abutment of two rows and the check of each SDC. Each result
 is recorded in the run records, and every measured figure in this document
 names the run that made it.

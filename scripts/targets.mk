@@ -47,4 +47,21 @@ targets-selftest:
 	    > $(TARGETS_SELFTEST)/lockups_broken.txt
 	grep -E '^row scan lockup latches .*16 missing, first chain 0: .* \(pclk\) to .* \(tck\) without a lockup latch.* FAIL$$' \
 	    $(TARGETS_SELFTEST)/lockups_broken.txt
+
+	$(TARGETS_SCRIPT) --write-broken row-spares-in-strip $(TARGETS_SELFTEST)/row_spares_in_strip.def
+	$(TARGETS_SCRIPT) --only spares > $(TARGETS_SELFTEST)/spares_good.txt
+	! $(TARGETS_SCRIPT) --only spares --input row_def=$(TARGETS_SELFTEST)/row_spares_in_strip.def \
+	    > $(TARGETS_SELFTEST)/spares_far.txt
+	grep -E '^spare distance, row .* FAIL$$' $(TARGETS_SELFTEST)/spares_far.txt
+	grep -E '^spare count, row .* PASS$$' $(TARGETS_SELFTEST)/spares_far.txt
+
+	$(TARGETS_SCRIPT) --write-broken stop-spare-lost $(TARGETS_SELFTEST)/stop_spare_lost.def
+	! $(TARGETS_SCRIPT) --only spares --input stop_def=$(TARGETS_SELFTEST)/stop_spare_lost.def \
+	    > $(TARGETS_SELFTEST)/spares_lost.txt
+	grep -E '^spare count, stop .*spare_0_flop is missing.* FAIL$$' $(TARGETS_SELFTEST)/spares_lost.txt
+
+	$(TARGETS_SCRIPT) --write-broken stop-spare-used $(TARGETS_SELFTEST)/stop_spare_used.def
+	! $(TARGETS_SCRIPT) --only spares --input stop_def=$(TARGETS_SELFTEST)/stop_spare_used.def \
+	    > $(TARGETS_SELFTEST)/spares_used.txt
+	grep -E '^spare count, stop .*tie net spare_0_low reaches scan_lockup_0/D.* FAIL$$' $(TARGETS_SELFTEST)/spares_used.txt
 	@echo "TARGETS SELFTEST PASS"

@@ -17,6 +17,7 @@ INPUTS = {
     "stop_clock": "build/stop/reports/modes_final_func.rpt",
     "stop_chains": "signoff/stop.scan_chains.txt",
     "stop_signoff": "build/signoff/stop-full/report.json",
+    "stop_spares": "build/stop/spares.txt",
     "stop_power_traffic": "build/signoff/stop-traffic/report.json",
     "row_def": "build/row/eco.def",
     "row_netlist": "build/row/eco.v",
@@ -24,6 +25,7 @@ INPUTS = {
     "row_clock": "build/row/reports/clock_final.txt",
     "row_chains": "signoff/row.scan_chains.txt",
     "row_signoff": "build/signoff/row-full/report.json",
+    "row_spares": "build/row/spares.txt",
     "row_power_traffic": "build/signoff/row-traffic/report.json",
 }
 
@@ -62,6 +64,12 @@ STOP_INSERTION_PS = 150.0
 STOP_INSERTION_TOLERANCE_PS = 15.0
 STOP_SKEW_PS = 30.0
 PORT_SKEW_PS = 20.0
+
+# Spares: every standard cell lies within this distance of a spare of each kind,
+# measured between placement origins.
+SPARE_PREFIX = "spare_"
+SPARE_DISTANCE_UM = {"stop": 30.0, "row": 40.0}
+TIE_CELL = re.compile(r"^TIE")
 
 STOPS = [f"u_stop_{index}" for index in range(8)]
 CLOCK_PORTS = ("clk", "pclk", "tck")
@@ -734,6 +742,99 @@ def check_clocks():
         fail("row top registers, sign-off", "report", str(error), source)
 
 
+def read_spare_list(name):
+    listed = {}
+    for number, line in enumerate(read_text(name).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            raise Missing(f"{INPUTS[name]} line {number} is not 'instance master kind area_um2': {line[:60]}")
+        try:
+            listed[fields[0]] = (fields[1], fields[2], float(fields[3]))
+        except ValueError:
+            raise Missing(f"{INPUTS[name]} line {number} has no area: {line[:60]}")
+    if not listed:
+        raise Missing(f"{INPUTS[name]} lists no spares")
+    return listed
+
+
+def check_spares():
+    for level in ("stop", "row"):
+        def_name = f"{level}_def"
+        list_name = f"{level}_spares"
+        source = f"{INPUTS[def_name]}, {INPUTS[list_name]}"
+        limit = f"<= {SPARE_DISTANCE_UM[level]:.0f} um"
+        try:
+            listed = read_spare_list(list_name)
+            units, _, sections = def_sections(def_name, ("COMPONENTS", "NETS"))
+            components = def_components(sections["COMPONENTS"], INPUTS[def_name])
+        except Missing as error:
+            fail(f"spare count, {level}", "as placed by the spare stage", str(error), source)
+            fail(f"spare distance, {level}", limit, str(error), source)
+            continue
+
+        # count against the spare stage's list
+        found = {name: value for name, value in components.items() if name.startswith(SPARE_PREFIX)}
+        faults = [f"{name} is missing" for name in sorted(listed) if name not in found]
+        faults += [f"{name} is not listed" for name in sorted(found) if name not in listed]
+        faults += [f"{name} is {found[name][0]}, listed as {listed[name][0]}" for name in sorted(listed)
+                   if name in found and found[name][0] != listed[name][0]]
+        faults += [f"{name} is not placed" for name in sorted(found) if found[name][1] is None]
+
+        # A spare in use or buffered shows as a pin on another net: only the
+        # flops' clock pins may leave the group's own tie nets.
+        for statement in sections["NETS"]:
+            match = re.match(r"- (\S+)", statement)
+            if not match:
+                continue
+            net = match.group(1)
+            pins = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
+            for instance, pin in pins:
+                own = net.startswith(SPARE_PREFIX) and instance.startswith(SPARE_PREFIX)
+                if net.startswith(SPARE_PREFIX) and not instance.startswith(SPARE_PREFIX):
+                    faults.append(f"tie net {net} reaches {instance}/{pin}")
+                elif instance.startswith(SPARE_PREFIX) and not own and pin != "CLK":
+                    faults.append(f"{instance}/{pin} is on net {net}")
+        measured = f"{len(found)} in the layout, {len(listed)} listed"
+        if faults:
+            measured += f"; {len(faults)} faults, first {faults[0]}"
+        record(f"spare count, {level}", "as placed by the spare stage", measured, source, not faults)
+
+        cells = {name: value for name, value in components.items()
+                 if value[0] not in MACROS and not PHYSICAL_ONLY.match(value[0])}
+        ties = sum(TIE_CELL.match(master) is not None for master, _, _ in listed.values())
+        area = sum(cell_area for _, _, cell_area in listed.values())
+        record(f"spare cells, {level}", "report",
+               f"{len(listed)} cells ({len(listed) - ties} spares and {ties} ties), {area:.2f} um2, "
+               f"{100 * len(found) / len(cells):.2f}% of {len(cells)} placed standard cells",
+               source, None)
+
+        # largest distance from a standard cell to the nearest spare of each kind
+        kinds = {}
+        for name, (master, kind, _) in listed.items():
+            if TIE_CELL.match(master) or name not in found or found[name][1] is None:
+                continue
+            x, y, _ = found[name][1]
+            kinds.setdefault(kind, []).append((int(x) / units, int(y) / units))
+        if not kinds:
+            fail(f"spare distance, {level}", limit, "no placed spare", source)
+            continue
+        worst = (0.0, None, None)
+        for name, (master, place) in cells.items():
+            if name.startswith(SPARE_PREFIX) or place is None:
+                continue
+            x, y = int(place[0]) / units, int(place[1]) / units
+            for kind, points in kinds.items():
+                nearest = min(abs(x - px) + abs(y - py) for px, py in points)
+                if nearest > worst[0]:
+                    worst = (nearest, kind, f"{name} at ({x:.1f}, {y:.1f})")
+        distance, kind, cell = worst
+        record(f"spare distance, {level}", limit,
+               f"{len(kinds)} kinds; largest {distance:.1f} um, {kind} from {cell}", source,
+               distance <= SPARE_DISTANCE_UM[level])
+
+
 # Broken inputs for the self-test
 
 def write_wide_channel(path):
@@ -793,8 +894,54 @@ def write_dense_stop(path):
         json.dump(report, target)
 
 
+def write_row_spares_in_strip(path):
+    # every spare above the strip goes down to the strip's line of groups
+    units, _, components, _ = row_floorplan()
+    strip_top = min(int(place[1]) for name, (master, place) in components.items()
+                    if master == "ring_stop" and place is not None)
+    moved = 0
+    pattern = re.compile(rf"^(\s*- {SPARE_PREFIX}\S+ \S+ .*\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)( \).*)$")
+    with open(path_of("row_def"), errors="replace") as source, open(path, "w") as target:
+        for line in source:
+            match = pattern.match(line)
+            if match and int(match.group(2)) > strip_top:
+                line = f"{match.group(1)}{round(11.07 * units)}{match.group(3)}\n"
+                moved += 1
+            target.write(line)
+    if not moved:
+        raise Missing(f"{INPUTS['row_def']} has no spare above the strip")
+
+
+def write_stop_spare_lost(path):
+    removed = False
+    with open(path_of("stop_def"), errors="replace") as source, open(path, "w") as target:
+        for line in source:
+            if not removed and re.match(rf"^\s*- {SPARE_PREFIX}0_flop ", line):
+                removed = True
+                continue
+            target.write(line)
+    if not removed:
+        raise Missing(f"{INPUTS['stop_def']} has no {SPARE_PREFIX}0_flop")
+
+
+def write_stop_spare_used(path):
+    # the first group's low tie also drives a lockup latch, as if a fix had taken it
+    done = False
+    with open(path_of("stop_def"), errors="replace") as source, open(path, "w") as target:
+        for line in source:
+            if not done and f"( {SPARE_PREFIX}0_tie_low L )" in line:
+                line = line.replace(f"( {SPARE_PREFIX}0_tie_low L )",
+                                    f"( {SPARE_PREFIX}0_tie_low L ) ( scan_lockup_0 D )", 1)
+                done = True
+            target.write(line)
+    if not done:
+        raise Missing(f"{INPUTS['stop_def']} has no net on {SPARE_PREFIX}0_tie_low")
+
+
 BREAKS = {"wide-channel": write_wide_channel, "all-slvt": write_all_slvt,
           "dense-stop": write_dense_stop,
+          "row-spares-in-strip": write_row_spares_in_strip, "stop-spare-lost": write_stop_spare_lost,
+          "stop-spare-used": write_stop_spare_used,
           "chains-without-counts": write_chains_without_counts,
           "chains-without-pclk-lockups": write_chains_without_pclk_lockups}
 
@@ -826,7 +973,7 @@ def cached(function):
     return wrapper
 
 
-GROUPS = ("slvt", "utilisation", "channels", "pins", "chains", "ir", "cells", "clocks")
+GROUPS = ("slvt", "utilisation", "channels", "pins", "chains", "ir", "cells", "clocks", "spares")
 
 
 def main():
@@ -878,6 +1025,8 @@ def main():
         check_cells()
     if "clocks" in groups:
         check_clocks()
+    if "spares" in groups:
+        check_spares()
 
     print_table()
     failures = sum(row[4] == "FAIL" for row in rows)

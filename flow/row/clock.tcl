@@ -7,6 +7,7 @@ source flow/stop/report_stage.tcl
 source flow/row/setup.tcl
 source flow/row/corners.tcl
 source flow/row/clock_report.tcl
+source flow/common/spares.tcl
 
 read_db $::env(STAGE_DIR)/place_detail.odb
 read_sdc $::env(LAYOUT_SDC)
@@ -23,6 +24,12 @@ set_dont_touch [get_nets -of_objects [get_ports tile_*]]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# The spare flops hang from the taps like the other clk registers. They leave
+# dont_touch until their tree is built, since odb refuses to move a kept flop's
+# clock pin (ODB-0370).
+set spare_flops [spare_flops]
+foreach flop $spare_flops { $flop setDoNotTouch 0 }
 
 # sinks of clk
 set clock_net [[$block findBTerm clk] getNet]
@@ -118,6 +125,7 @@ for {set stop 0} {$stop < $stop_count} {incr stop} {
 set tree_nets [lmap net $taps { $net getName }]
 foreach port {pclk tck} { lappend tree_nets [[[$block findBTerm $port] getNet] getName] }
 clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -sink_clustering_size 40 -buf_list $clock_buffers
+foreach flop $spare_flops { $flop setDoNotTouch 1 }
 
 # taps delayed to the stops' own insertion
 # The tap's registers should see clk when the stop's registers do: the stop pin's

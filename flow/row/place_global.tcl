@@ -13,6 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+source flow/row/revision.tcl
 source flow/row/scan_stitch.tcl
+source flow/row/spares.tcl
 
 save_stage place_global

@@ -106,10 +106,10 @@ $(ROW_DIR)/bumps.toml: $(ROW_DIR)/pdn.odb flow/row/bumps.tcl
 	|| { echo "signoff/row.toml: [power] sources differ from $@; paste its lines there"; false; }
 
 $(ROW_DIR)/place_global.stamp: ROW_ALWAYS $(ROW_DIR)/pdn.odb
-	$(call row_stamp,$(ROW_COMMON) flow/row/place_global.tcl flow/row/scan_stitch.tcl signoff/stop.scan_chains.txt $(ROW_DIR)/pdn.odb $(wildcard constraints/row/*.sdc))
+	$(call row_stamp,$(ROW_COMMON) flow/row/place_global.tcl flow/row/revision.tcl flow/row/scan_stitch.tcl flow/row/spares.tcl flow/common/spares.tcl signoff/stop.scan_chains.txt $(ROW_DIR)/pdn.odb $(wildcard constraints/row/*.sdc))
 $(ROW_DIR)/place_global.odb: $(ROW_DIR)/place_global.stamp
 	$(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/place_global.tcl > $(ROW_DIR)/place_global.log 2>&1 || (tail -20 $(ROW_DIR)/place_global.log; exit 1)
-	grep "^Scan stitch:" $(ROW_DIR)/place_global.log
+	grep -E "^(Scan stitch|Revision|Spares):" $(ROW_DIR)/place_global.log
 
 $(ROW_DIR)/place_detail.stamp: ROW_ALWAYS $(ROW_DIR)/place_global.odb
 	$(call row_stamp,$(ROW_COMMON) flow/row/place_detail.tcl $(ROW_DIR)/place_global.odb)

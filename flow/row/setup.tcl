@@ -93,6 +93,24 @@ set supply_volts 0.7
 # M8 and M9 resistance per micron, from the kit's extraction rules
 set ir_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
+# spares
+# The same group as the stop's. Lines at a 50 um pitch run along the strip,
+# above its unit regions and below the clock trunk sites, and along the two
+# lowest margin rows, under the tile port buffers. Each end column holds four
+# groups. Every top cell is then within about 36 um of each kind.
+set spare_prefix spare_
+set spare_cells {
+    nand NAND2x1_ASAP7_75t_R nor NOR2x1_ASAP7_75t_R inv_a INVx1_ASAP7_75t_R inv_b INVx1_ASAP7_75t_R
+    aoi AOI22x1_ASAP7_75t_R oai OAI22x1_ASAP7_75t_R xor XOR2x2_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+    flop DFFHQNx1_ASAP7_75t_R
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_high_inputs {^(nand|aoi)$}
+set spare_pitch 50.0
+set spare_strip_y 11.34
+set spare_column_groups 4
+
 # scan
 # Each chain runs from scan_in through the west column, the eight stops, the
 # east column, the strip's pclk and tck flops and the strip's clk flops to

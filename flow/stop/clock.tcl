@@ -5,6 +5,7 @@ source flow/common/report_cells.tcl
 source flow/stop/report_stage.tcl
 source flow/stop/setup.tcl
 source flow/stop/corners.tcl
+source flow/common/spares.tcl
 
 read_db $::env(STAGE_DIR)/place_detail.odb
 read_sdc $::env(LAYOUT_SDC)
@@ -24,9 +25,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # it, and balances the branch with the flops. Taken off the tree and hung on a leaf
 # afterwards, the RTL's ICGx1 drove the 25 fF macro pin alone and reached it about
 # 220 ps after the flops.
+# The spare flops are sinks like any other, so they leave dont_touch for the
+# builder, which stops on a kept flop (ODB-0370), and rejoin it after.
+set spare_flops [spare_flops]
+foreach flop $spare_flops { $flop setDoNotTouch 0 }
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -max_skew 20 -sink_clustering_size 40 -sink_clustering_buffer BUFx16f_ASAP7_75t_L \
     -buf_list $clock_buffers
+foreach flop $spare_flops { $flop setDoNotTouch 1 }
 
 # constraints again, with port budgets on the built tree
 set ::clock_tree_built 1

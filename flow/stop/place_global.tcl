@@ -13,5 +13,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 source flow/stop/scan_stitch.tcl
+source flow/stop/spares.tcl
 
 save_stage place_global

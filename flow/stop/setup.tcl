@@ -64,6 +64,21 @@ set clock_layers M4-M6
 set place_density 0.60
 set place_seed 1
 
+# spares
+# Each group has the gates that a small fix most often needs and one flop, on
+# the stop's RVT, with one tie cell for each level. A grid of three columns by
+# six rows keeps every cell within about 25 um of each kind.
+set spare_prefix spare_
+set spare_cells {
+    nand NAND2x1_ASAP7_75t_R nor NOR2x1_ASAP7_75t_R inv_a INVx1_ASAP7_75t_R inv_b INVx1_ASAP7_75t_R
+    aoi AOI22x1_ASAP7_75t_R oai OAI22x1_ASAP7_75t_R xor XOR2x2_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+    flop DFFHQNx1_ASAP7_75t_R
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_high_inputs {^(nand|aoi)$}
+set spare_rows 6
+
 # scan
 set scan_chains 16
 set lockup_cell DLLx1_ASAP7_75t_R
