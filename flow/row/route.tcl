@@ -34,6 +34,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+
+# Setup once more after hold. On one build the slew buffers of a counter path
+# to the east scan outputs left it 174 ps short, and the hold repair took back
+# the setup fix because it cost hold slack.
+repair_timing -setup -setup_margin 10
 buffer_bare_ports [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -1,4 +1,4 @@
-# Stop ECO: repair on sign-off's extracted wires, aimed past its failing items, then an incremental route
+# Stop ECO: on sign-off's extracted wires, a repair of only what it reports failing, then an incremental route
 
 source flow/common/save.tcl
 source $::env(LAYOUT_HOOKS)
@@ -34,8 +34,8 @@ foreach line [split [read $items_file] \n] {
     }
 }
 close $items_file
-if {![dict exists $read_counts setup] || ![dict exists $read_counts hold]} {
-    error "$::env(ECO_ITEMS) has no count of setup and hold items"
+foreach class {setup hold hold_end} {
+    if {![dict exists $read_counts $class]} { error "$::env(ECO_ITEMS) has no count of $class items" }
 }
 
 proc failing_items {class} {
@@ -43,20 +43,23 @@ proc failing_items {class} {
     expr {[dict exists $failing $class] ? [dict get $failing $class] : {}}
 }
 
+if {[llength [failing_items hold]] && ![llength [failing_items hold_end]]} {
+    error "$::env(ECO_ITEMS) has failing hold items but no end short of hold"
+}
+
 # margins
-# The repair aims at the flow's own margins, and where sign-off saw an end
-# miss, that much further, so that a difference between its timing and this
-# session's does not leave the end short again.
+# Setup is repaired only where sign-off saw a miss, and then past the flow's
+# own 5 ps by the worst miss. Hold is mended end by end, further down.
 set setup_margin 5
-set hold_margin 10
 set modes {}
-foreach class {setup hold} {
-    foreach item [failing_items $class] {
-        lassign $item mode corner value
-        set miss [expr {int(ceil(-1000.0 * $value))}]
-        set ${class}_margin [expr {max([set ${class}_margin], [dict get {setup 5 hold 10} $class] + $miss)}]
-        if {$mode ni $modes} { lappend modes $mode }
-    }
+foreach item [failing_items setup] {
+    lassign $item mode corner value
+    set setup_margin [expr {max($setup_margin, 5 + int(ceil(-1000.0 * $value)))}]
+    if {$mode ni $modes} { lappend modes $mode }
+}
+foreach item [concat [failing_items hold] [failing_items hold_end]] {
+    set mode [lindex $item 0]
+    if {$mode ni $modes} { lappend modes $mode }
 }
 set slew_margin 0
 set cap_margin 0
@@ -103,6 +106,124 @@ proc slack_lines {label} {
     return $lines
 }
 set slack_before [slack_lines signoff]
+
+proc worst_slack {side} {
+    set worst 1e30
+    foreach scene [sta::scenes] {
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene $side]])}]
+    }
+    return $worst
+}
+set setup_before [worst_slack max]
+set hold_before [worst_slack min]
+
+# spare and revision cells
+# They carry dont_touch already. The stage stops all the same if one of them
+# is removed, resized or moved, because a later metal change relies on them.
+proc protected_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] && ![string match *u_revision_* $name]} continue
+        dict set cells $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+proc check_protected {before step} {
+    set after [protected_cells]
+    set touched {}
+    dict for {name state} $before {
+        if {![dict exists $after $name] || [dict get $after $name] ne $state} { lappend touched $name }
+    }
+    if {[llength $touched]} {
+        error "ECO: after $step, [llength $touched] spare or revision cells were removed, resized or moved: [lrange $touched 0 9]"
+    }
+    puts "ECO: [dict size $before] spare and revision cells seen, none touched after $step"
+}
+set protected [protected_cells]
+foreach name [dict keys $protected] { [$block findInst $name] setDoNotTouch 1 }
+
+# hold, end by end
+# Each end that sign-off reports short gets delay cells ahead of its pin until
+# this session's slack there has grown by what the end lacks plus hold_guard.
+# The session reads sign-off's parasitics, so its slack at those ends is close
+# to sign-off's (the difference is printed for each end). The guard covers the
+# new cell's wire, which the session only estimates.
+set hold_guard 2.0
+set hold_cell_name BUFx2_ASAP7_75t_R
+set hold_cell [lindex [get_lib_cells */$hold_cell_name] 0]
+set hold_cells_per_end 6
+
+proc end_slack {pin side scene} {
+    set worst 1e30
+    foreach path [find_timing_paths -to $pin -path_delay $side -scenes $scene] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc repair_hold_ends {ends} {
+    global hold_guard hold_cell hold_cells_per_end setup_margin hold_lines
+    set scene_names [lmap scene [sta::scenes] { $scene name }]
+    set wanted [dict create]
+    foreach end $ends {
+        lassign $end mode corner value limit count detail
+        set scene ${mode}_[dict get {SS slow FF fast TT typical} $corner]
+        if {$scene ni $scene_names} { error "ECO: no scene $scene in this session to time [lindex $detail 0]" }
+        dict lappend wanted [lindex $detail 0] [list $scene [expr {1000.0 * $value}]]
+    }
+    set added {}
+    set hold_lines {}
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    dict for {name misses} $wanted {
+        set pin [get_pins -quiet $name]
+        set location {}
+        if {[llength $pin]} {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set location [list -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+        } else {
+            set pin [get_ports -quiet $name]
+        }
+        if {![llength $pin]} { error "ECO: the hold end $name is not in the design" }
+        set starts {}
+        foreach miss $misses {
+            lassign $miss scene signoff
+            set here [end_slack $pin min $scene]
+            if {$here > 1e29} { error "ECO: no hold path to $name in $scene" }
+            lappend starts [list $scene $signoff $here]
+        }
+        set cells {}
+        while 1 {
+            set short 0
+            foreach start $starts {
+                lassign $start scene signoff here
+                if {[end_slack $pin min $scene] - $here < -$signoff + $hold_guard} { set short 1 }
+            }
+            if {!$short} break
+            if {[llength $cells] == $hold_cells_per_end} {
+                error "ECO: $hold_cells_per_end cells ahead of $name do not mend its hold miss"
+            }
+            set cell [insert_buffer -buffer_cell $hold_cell -load_pins $pin {*}$location \
+                -buffer_name hold_eco -net_name hold_eco_net]
+            lappend cells [get_full_name $cell]
+        }
+        set setup 1e30
+        foreach scene [sta::scenes] {
+            set setup [expr {min($setup, [end_slack $pin max [$scene name]])}]
+        }
+        foreach start $starts {
+            lassign $start scene signoff here
+            lappend hold_lines [format "%s in %s: sign-off %.1f ps, here %.1f ps (%+.1f), after %.1f ps; %d cells %s; setup here %.1f ps" \
+                $name $scene $signoff $here [expr {$here - $signoff}] [end_slack $pin min $scene] [llength $cells] $cells $setup]
+            puts "ECO hold end [lindex $hold_lines end]"
+        }
+        if {$setup < $setup_margin} {
+            error "ECO: the hold cells ahead of $name leave it $setup ps of setup, under the margin of $setup_margin ps"
+        }
+        lappend added {*}$cells
+    }
+    return $added
+}
 
 # Cells by name with their master and place, nets by name with their pins, and the nets with a wire
 proc layout_state {} {
@@ -182,11 +303,15 @@ lassign [layout_state] cells_before nets_before wired_before
 global_route -start_incremental
 
 set changes [dict create]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {[llength [concat [failing_items slew] [failing_items capacitance] [failing_items fanout]]]} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 dict set changes design [cell_changes $cells_before]
-repair_timing -setup -setup_margin $setup_margin
+if {[llength [failing_items setup]]} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 dict set changes setup [cell_changes $cells_before]
-repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [repair_hold_ends [failing_items hold_end]]
 dict set changes hold [cell_changes $cells_before]
 if {[llength [failing_items port_buffers]]} {
     buffer_bare_ports [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
@@ -205,6 +330,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
+check_protected $protected legalization
 
 # A net whose pins changed or moved loses its wire. Each net that had a wire
 # and now has none is then touched, so that the incremental global route gives
@@ -262,7 +388,12 @@ set route_rounds 4
 set rounds {}
 set round_changed [expr {$changed_nets + $new_nets}]
 set round_routed [expr {$rerouted + $new_nets}]
-for {set round 1} {1} {incr round} {
+set violations 0
+set open_nets {}
+if {!$round_changed && !$round_routed} {
+    puts "Router: not run, since no net changed"
+}
+for {set round 1} {$round_changed + $round_routed > 0} {incr round} {
     global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
     detailed_route -top_routing_layer $high -output_drc $reports/eco_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
@@ -279,7 +410,7 @@ for {set round 1} {1} {incr round} {
     set round_routed [llength $faulty]
 }
 set wiring_faults [wiring_faults]
-puts "Router: $violations violations left, $wiring_faults wiring faults, [llength $open_nets] nets open after round $round"
+puts "Router: $violations violations left, $wiring_faults wiring faults, [llength $open_nets] nets open after [llength $rounds] route rounds"
 
 # fill and supply
 set fillers {}
@@ -291,18 +422,20 @@ check_placement
 global_connect
 set antenna_faults [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "Antenna: $antenna_faults nets break the rules"
+check_protected $protected fill
 save_stage eco
 write_verilog -remove_cells [list $tap_cell] $::env(STAGE_DIR)/eco.v
 
 # record
 set actions [dict create \
-    setup "repair_timing -setup, margin $setup_margin ps" \
-    hold "repair_timing -hold, margin $hold_margin ps" \
-    slew "repair_design, slew margin $slew_margin %" \
-    capacitance "repair_design, capacitance margin $cap_margin %" \
-    fanout "repair_design" \
+    setup "repair_timing -setup if any fails, margin $setup_margin ps" \
+    hold "a $hold_cell_name at a time ahead of each end short, to what it lacks plus $hold_guard ps" \
+    slew "repair_design if any fails, slew margin $slew_margin %" \
+    capacitance "repair_design if any fails, capacitance margin $cap_margin %" \
+    fanout "repair_design if any fails" \
     port_buffers [expr {[llength [failing_items port_buffers]] ? "buffer at each bare port" : "none"}] \
-    clock "none: sizing and buffering do not mend pulse width or period"]
+    clock "none: sizing and buffering do not mend pulse width or period" \
+    hold_end "each end that the failing hold items count, mended as hold"]
 set record [open $reports/eco.txt w]
 puts $record "ECO of $top on $::env(STAGE_DIR)/final.odb"
 puts $record "Items: $::env(ECO_ITEMS)"
@@ -332,11 +465,17 @@ set resized [llength [lmap name [dict keys $cells_after] {
     if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] eq [lindex [dict get $cells_after $name] 0]} continue
     set name
 }]]
+puts $record "\nHold ends short in sign-off, timed here on its parasitics (guard $hold_guard ps):"
+if {![llength $hold_lines]} { puts $record "  none, so no hold repair ran" }
+foreach line $hold_lines { puts $record "  $line" }
+puts $record "Hold buffers added: [llength $hold_buffers][expr {[llength $hold_buffers] ? ": $hold_buffers" : ""}]"
+puts $record "Spare and revision cells: [dict size $protected] seen, none removed, resized or moved"
 puts $record "\nTotal: $added cells added, $removed removed, $resized resized, $moved moved by legalization"
 puts $record "Nets: $changed_nets changed or moved, $new_nets new, $unwired more unwired by the repair, $off_die_nets port nets off the die"
 puts $record "\nRoute rounds (the first routes the changed, new and unwired nets and the port nets off the die, each further one the nets that the last left faulty):"
 puts $record [format "  %5s %8s %8s %11s %5s" round changed routed violations open]
 foreach entry $rounds { puts $record [format "  %5d %8d %8d %11d %5d" {*}$entry] }
+if {![llength $rounds]} { puts $record "  none, since no net changed" }
 puts $record "Router: $violations violations left, $wiring_faults wiring faults, [llength $open_nets] nets open; antenna: $antenna_faults nets break the rules"
 puts $record "\nBefore, on sign-off's parasitics:\n  [join $slack_before "\n  "]"
 if {$violations || $antenna_faults || $wiring_faults || [llength $open_nets]} {
@@ -354,4 +493,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts $record "After, extracted here (via resistance as in the rules, not as sign-off sets it):\n  [join $slack_after "\n  "]"
+set summary [format "ECO: hold buffers added %d; setup worst before %.1f ps, after %.1f ps; hold worst before %.1f ps, after %.1f ps" \
+    [llength $hold_buffers] $setup_before [worst_slack max] $hold_before [worst_slack min]]
+puts $summary
+puts $record "\n$summary"
 close $record
