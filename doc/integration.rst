@@ -33,16 +33,17 @@ period leaves after 28 ps of setup uncertainty. Take both shares from the
 rows' Liberty views.
 
 The abutment check places two rows from their LEF and functional Liberty
-alone. With the guarded views of the release-1.1 layout, all 660 ring links
-(645 lane wires and 15 credit and ready wires) met on one layer, with these
-results. The guard described under Timing views of the row takes 28 ps of
-setup slack and 31 ps of hold slack from each link.
+alone. With the guarded views of the release-1.2 layout (the trial of its
+layouts), all 660 ring links (645 lane wires and 15 credit and ready wires)
+met on one layer, with these results. The guard described under Timing
+views of the row takes about 30 ps of setup slack and 35 ps of hold slack
+from each link.
 
 ========== ================== ================== ==========================
 group      setup slack, SS    hold slack, FF     shares of 380 ps, SS
 ========== ================== ================== ==========================
-lanes      387 ps             71 ps              sender 224, receiver 305 ps
-credits    473 ps             51 ps
+lanes      402 ps             64 ps              sender 217, receiver 296 ps
+credits    427 ps             66 ps
 ========== ================== ================== ==========================
 
 The credit loop across a row end is 18 cycles at most, against 32 entries
@@ -295,6 +296,40 @@ Liberty and SPEF, and its slack is recorded beside sign-off's in
 ``check/sdc_check.txt``. The scan shift simulation of the handed-off
 netlists checks both chain files.
 
+Metal-only changes
+------------------
+
+Both levels are ready for a fix in metal alone. Spare cells are spread over
+every area that holds standard cells (the specification's section on spare
+cells gives the groups, their ties and their distances), and IDCODE's version
+bits come from revision cells, so that a metal revision can report itself
+(see the interface document, IDCODE version).
+
+A metal-only change is judged against the base layers of the release: the
+same cells, masters, places and orientations, fill and taps included. The
+base is therefore rebuilt from the release commit and not copied from a
+machine that may be gone.
+
+#. Check out the release commit into an empty folder, with an empty build
+   folder, and run ``make stop`` and then ``make row-gds``. The thread counts
+   are part of the Makefiles and must not be changed on the command line,
+   since the placer and the router follow them.
+#. Run ``make base-digest``. It computes a digest of every cell's master,
+   place and orientation and of the die from each level's final DEF, and
+   fails unless both equal the digests that the release recorded in
+   ``runs/base_digest.txt``. Two builds of release 1.2 from committed files,
+   the trial that recorded ``runs/signoff.csv`` and the release run, gave the
+   same digests.
+#. Apply the change as a script on the rebuilt ``eco.odb`` of the level: take
+   spare inputs off their tie nets, connect them and the spare output to the
+   logic, and route only the changed nets. The RTL or bench change goes in
+   as a patch that make applies to a copy, and the change gets its own
+   sign-off configuration with the same limits and a ``[frozen]`` table with
+   ``keep = ["base_layers"]`` against the rebuilt base.
+
+A change in the stop alters the stop's GDS and timing views, so the row is
+then routed again on its own base, with its placement unchanged.
+
 Timing views of the row
 -----------------------
 
@@ -324,21 +359,26 @@ ones, since the clock trees are the same. In capture, ``scan_en`` has setup
 and hold arcs against ``clk``.
 
 Every arc of a view is at least as pessimistic as flat timing of the row at
-its port. The views as written were up to 19 ps optimistic against flat
-timing at the data ports and up to 353 ps at the resets, so each one is guarded by a fixed amount for each kind of arc.
+its port. The views as written were up to 22 ps optimistic against flat
+timing at the data ports and up to 353 ps at the resets, so each one is
+guarded by a fixed amount for each kind of arc.
 
-=============================== ========== =======================================
+=============================== ========== =========================================
 arc                             guard      widest optimistic gap before the guard
-=============================== ========== =======================================
-setup                           +5 ps      1.1 ps (``apb_pwdata[18]``, SS)
-setup of the three resets       +356 ps    352.7 ps (``tap_trst_n``, func SS)
-hold                            +14 ps     10.2 ps (``scan_en``, capture SS)
-clock-to-output, late           +22 ps     18.9 ps (``scan_out[0]``, SS)
-clock-to-output, early          -18 ps     14.4 ps (``scan_out[13]``, SS)
-=============================== ========== =======================================
+=============================== ========== =========================================
+setup                           +5 ps      1.3 ps (``apb_pwdata[19]``, 1.2, SS)
+setup of the three resets       +356 ps    352.7 ps (``tap_trst_n``, 1.1, func SS)
+hold                            +16 ps     12.7 ps (``tile_inject_flit[274]``, 1.2,
+                                           SS)
+clock-to-output, late           +26 ps     22.3 ps (``scan_out[0]``, 1.2, SS)
+clock-to-output, early          -18 ps     14.4 ps (``scan_out[13]``, 1.1, SS)
+=============================== ========== =========================================
 
 Each guard is the widest gap of its kind over all modes, ports and both
-checked corners, rounded up to a whole picosecond, plus 3 ps. The 3 ps
+checked corners of the release 1.1 and 1.2 layouts, rounded up to a whole
+picosecond, plus 3 ps. Guards sized on the 1.1 layout alone (hold 14 ps,
+late 22 ps) left ``scan_out[0]`` 0.3 ps optimistic on the 1.2 layout, and
+the compare failed on it. The 3 ps
 allow for the chip's own driving cells and loads, which move the table
 lookups, and for a rebuild of the row. The scan outputs leave through the
 lockup latch at the end of each chain, which the model times less exactly
@@ -358,12 +398,16 @@ exceptions. The check fails on any arc where the view is less pessimistic
 than flat timing, and names the port and the arc. Because the chip derates
 the row's clock-to-output by 5% like its own cells, that guard counts 5%
 more or less in the check. ``make row-view-compare-selftest`` shows the check
-failing on the functional SS view without its guard, on 3,271 arcs, the
-first being the hold at ``tile_inject_flit[287]`` (8.2 ps optimistic).
+failing on the functional SS view without its guard: on the release 1.2
+layout it finds 3,342 optimistic arcs, the first being the hold at
+``tile_inject_flit[274]`` (12.7 ps optimistic).
 
 The least margin of each kind, view minus flat timing, from ``make
 row-view-compare`` on the release-1.1 layout, is given below before and
-after the guard (ps, below 0 is optimistic).
+after the guards as first sized (ps, below 0 is optimistic). On the release
+1.2 layout with the guards above, the least margins are 3.7 ps (setup),
+3.3 ps (hold), 3.9 ps (late clock-to-output) and 6.2 ps (early) at SS, and
+4.5, 5.7, 6.0 and 12.4 ps at FF, the same in all three modes.
 
 ============ =============== =============== =============== =============== ===============
 mode, corner setup           reset setup     hold            clock-to-output clock-to-output

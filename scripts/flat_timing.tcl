@@ -49,9 +49,10 @@ set unannotated {}
 foreach line [split $annotation \n] {
     if {![regexp {^ (\S+)$} $line -> driver]} continue
     if {[string first / $driver] < 0 || [regexp {/(L|H|CON)$} $driver]} continue
+    # An output with no net, such as a spare cell's, drives nothing either.
     set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
-    if {$net ne "" && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        && ![llength [get_ports -quiet -of_objects $net]]} {
+    if {$net eq "" || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        && ![llength [get_ports -quiet -of_objects $net]])} {
         puts "Flat $mode $corner: $driver drives nothing"
         continue
     }

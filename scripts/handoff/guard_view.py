@@ -5,14 +5,16 @@ import re
 import sys
 
 # Guard, ps
-# Sized from the view-compare of the release 1.1 layout against flat timing of
-# its sign-off netlists and parasitics, in func, shift and capture at SS and
-# FF. Each margin is the most optimistic port gap of its arc kind, rounded up,
-# plus 3 ps for what the comparison cannot see: the chip's own driving cells
-# and loads, which move the table lookups, and a rebuild of the row whose gaps
-# differ by a picosecond or two. The widest gaps were hold 10.2 ps (scan_en,
-# capture SS), late clock-to-output 18.9 ps and early 14.4 ps (scan_out, the
-# lockup latch at the chain's end, SS) and setup 1.1 ps (apb_pwdata, SS).
+# Sized from the view-compare of the release 1.1 and 1.2 layouts against flat
+# timing of their sign-off netlists and parasitics, in func, shift and capture
+# at SS and FF. Each margin is the most optimistic port gap of its arc kind
+# on either layout, rounded up, plus 3 ps for what the comparison cannot see:
+# the chip's own driving cells and loads, which move the table lookups, and a
+# rebuild of the row. The widest gaps were hold 12.7 ps (tile_inject_flit,
+# 1.2, SS), late clock-to-output 22.3 ps (scan_out[0], the lockup latch at the
+# chain's end, 1.2, SS), early clock-to-output 14.4 ps (scan_out, 1.1, SS) and
+# setup 1.3 ps (apb_pwdata, 1.2, SS). The 1.1 figures alone (hold 14, late
+# 22 ps) left scan_out[0] 0.3 ps optimistic on the 1.2 layout.
 # The reset pins get a margin of their own. Their setup arcs credit the
 # capture clock's insertion, while the row bounds each reset path with
 # -ignore_clock_latency, so the view was up to 352.7 ps short (tap_trst_n,
@@ -20,8 +22,8 @@ import sys
 # falls short on a new layout stops the hand-off.
 MARGINS = {
     "setup": 5.0,
-    "hold": 14.0,
-    "late": 22.0,
+    "hold": 16.0,
+    "late": 26.0,
     "early": 18.0,
     "reset": 356.0,
 }
