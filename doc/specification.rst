@@ -888,26 +888,27 @@ distances across and up.
 ===== ====== ====== ==== ===== ========== ================= ======== =====
 level groups spares ties cells area (um2) share of cells    largest  limit
 ===== ====== ====== ==== ===== ========== ================= ======== =====
-stop  18     162    36   198   21.0       0.96% of 20,675   25.3 um  30 um
-row   32     288    64   352   37.3       1.51% of 23,257   35.8 um  40 um
+stop  18     162    36   198   21.0       0.99% of 20,052   25.3 um  30 um
+row   32     288    64   352   37.3       1.57% of 22,439   36.4 um  40 um
 ===== ====== ====== ==== ===== ========== ================= ======== =====
 
 The share counts every placed standard cell of the level's final layout,
-spares included. The figures are from the spare trial build.
+spares included, and the row's counts its own cells without the stops.
+The figures are from the targets script on the release 1.2 layouts.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
 
 The stop's set is about 1% of its placed cells and takes 21.0 um2, 0.22
-points of utilization. Its outline is unchanged. In the spare trial build
-sign-off read 46.00% before the ECO stage and 46.54% after it, because the
-release 1.1 ECO stage added 624 hold buffers for a single end that was
-0.4 ps short. The stop therefore meets its limit of 46% +- 0.5 only with an
-ECO stage that repairs no more than sign-off's misses, which leaves it near
-46.0%. Should it need more room, four more rows (1.08 um) give 70.6 um2 of
-core, 0.34 points less, and a die of 9,943 um2 within the goal of 9,950 um2.
-They would move the row's floorplan, pins and bump grid, so they are not
-taken.
+points of utilization. Its outline is unchanged, and sign-off reads the
+routed stop of release 1.2 at 46.0%. That holds because the ECO stage
+repairs no more than sign-off's misses (one hold buffer in release 1.2).
+With the release 1.1 ECO stage, which padded every hold end to 10 ps, a
+trial build of the spares read 46.54%, over the limit of 46% +- 0.5. Should
+the stop need more room later, four more rows (1.08 um) give 70.6 um2 of
+core, 0.34 points less, and a die of 9,943 um2 within the goal of 9,950
+um2. They would move the row's floorplan, pins and bump grid, so they are
+not taken.
 
 The row's set is larger than 1% because the row has room. Its die is set by
 the stops, and its own rows stay 12% (strip) and 21% (end columns and

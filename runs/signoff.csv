@@ -4,33 +4,33 @@ row,bench_mbist_start_ns,3087.7
 row,bench_ring_output_flits_per_cycle,1
 row,bench_uniform_traffic_end_ns,6015.4
 row,bench_uniform_traffic_start_ns,3186.4
-row,cell_area_um2,2723.21
+row,cell_area_um2,2761.98
 row,core_area_um2,100439
 row,die_area_um2,100440
 row,excepted_endpoints,5052
 row,exceptions,12
-row,hold_slack_ns,0.013507
+row,hold_slack_ns,0.010118
 row,max_delays_ns,4.943
 row,period_ns,0.943
-row,power_mw,223.131
-row,setup_slack_ns,0.019267
-row,synth_cells,9209
+row,power_mw,224.435
+row,setup_slack_ns,0.055369
+row,synth_cells,9207
 row,timed_endpoints,62792
-row,wire_length_um,260293
+row,wire_length_um,260828
 stop,bench_mbist_end_ns,7459.1
 stop,bench_mbist_start_ns,3087.7
 stop,bench_ring_output_flits_per_cycle,1
 stop,bench_uniform_traffic_end_ns,6015.4
 stop,bench_uniform_traffic_start_ns,3186.4
-stop,cell_area_um2,2974.45
+stop,cell_area_um2,2953.27
 stop,core_area_um2,9640.38
 stop,die_area_um2,9871.39
 stop,excepted_endpoints,0
 stop,exceptions,8
-stop,hold_slack_ns,0.008343
+stop,hold_slack_ns,0.000224
 stop,period_ns,0.943
-stop,power_mw,27.1653
-stop,setup_slack_ns,0.056775
+stop,power_mw,27.2335
+stop,setup_slack_ns,0.068434
 stop,synth_cells,15528
 stop,timed_endpoints,42379
-stop,wire_length_um,199589
+stop,wire_length_um,198581
