@@ -216,7 +216,7 @@ runs/stop-route.png: $(STOP_BUILD)/eco.odb flow/common/picture.tcl
 	    openroad -no_splash -threads 1 -exit flow/common/picture.tcl > $(STOP_BUILD)/logs/picture_route.log 2>&1
 runs/stop-spares.png: $(STOP_BUILD)/eco.odb flow/common/picture_spares.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(STOP_BUILD)/eco.def PICTURE=$@ PICTURE_RESOLUTION=0.1 PICTURE_MARK='$(SPARE_PICTURE_MARK)' PICTURE_MARK_MARGIN=0.6 \
+	PICTURE_DEF=$(STOP_BUILD)/eco.def PICTURE=$@ PICTURE_RESOLUTION=0.2 PICTURE_MARK='$(SPARE_PICTURE_MARK)' PICTURE_MARK_MARGIN=0.8 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit flow/common/picture_spares.tcl > $(STOP_BUILD)/logs/picture_spares.log 2>&1
 runs/stop-congestion.png: $(STOP_BUILD)/route_detail.odb flow/stop/congestion.py
 	@mkdir -p $(@D)
