@@ -740,15 +740,23 @@ Scan clocking).
 
 The ECO stage runs on the routed, filled database. A sign-off run of the
 slack and electrical checks comes first, and the stage reads its failing
-items by class: setup, hold, slew, capacitance, fanout and bare ports. It
-then loads sign-off's own parasitics and the SDC of each failing mode, and
-repairs by sizing and buffering. Setup and hold repair aim past the flow's
-own margins by as much as the worst failing end missed. Only new and resized cells are legalized, the changed nets are routed
-incrementally, and the fill goes back in. A route round that leaves a net
+items by class: setup, hold, slew, capacitance, fanout and bare ports, and
+every endpoint that it reports short of hold. It then loads sign-off's own
+parasitics and the SDC of each failing mode, and repairs only what failed.
+Hold is repaired end by end: a BUFx2 goes ahead of each short endpoint, one
+at a time, until the end has gained what it lacked plus 2 ps, which covers
+the difference between the stage's timing and sign-off's (under 1 ps on the
+ends measured). Setup, slew, capacitance and fanout are repaired only when
+an item of their class fails. A path with no sign-off miss therefore keeps
+its slack through the stage. Only new and resized cells are legalized, the
+changed nets are routed incrementally, and the fill goes back in. Spare and
+revision cells are never touched, and the stage stops if one of them is
+removed, resized or moved. A route round that leaves a net
 open or a router violation is followed by another on those nets, and the
 stage fails if any is left after four. The stage writes ``eco.odb``,
 ``eco.def`` and ``eco.v``, and a record (``reports/eco.txt``) of the items
-read, the action taken for each class and the slack before and after. The
+read, the action taken for each class, the hold buffers added and the
+slack before and after. The
 repair on extracted wires sat at the end of routing before, on the flow's own
 extraction; in the ECO stage it works against the parasitics and modes that
 sign-off judges.
