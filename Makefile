@@ -6,7 +6,8 @@ SHELL := /bin/bash
 .PHONY: FORCE
 
 BUILD := build
-THREADS := 5
+STOP_THREADS := 5
+THREADS := $(STOP_THREADS)
 
 include tools/tools.mk
 
@@ -54,6 +55,10 @@ STOP_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/stop/setup.tcl
 STOP_SETTINGS := $(THREADS) $(VT_FLAVOURS) $(SYNTH_DONT_USE)
 
 stop_env = STAGE_DIR=$(STOP_BUILD) LAYOUT_SDC=$(STOP_LAYOUT_SDC)
+
+# A row target passes its own THREADS down to the stop targets it needs, and the
+# stop's layouts change with the count, so every stop target keeps the stop's.
+$(STOP_BUILD)/%: THREADS = $(STOP_THREADS)
 
 $(eval $(call content_stamp,$(STOP_BUILD)/stamps/synth.md5,$(STOP_RTL) $(STOP_CONSTRAINTS) tools/synth.tcl,$(STOP_SETTINGS)))
 $(eval $(call content_stamp,$(STOP_BUILD)/stamps/floorplan.md5,$(STOP_FLOW_COMMON) flow/stop/floorplan.tcl flow/stop/pdn.tcl flow/stop/scan_swap.tcl,$(STOP_SETTINGS)))
@@ -283,7 +288,7 @@ test-early-row: row-early
 .PHONY: signoff stop-traffic row-traffic stop-release row-release
 SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds row-signoff
 SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic row-flat-timing row-abstract row-bump-grid row-view-compare row-view-compare-selftest row-abutment \
-	sim-netlist targets targets-selftest handoff base-digest base-digest-selftest
+	sim-netlist targets targets-selftest handoff base-digest base-digest-selftest layer-digest layer-digest-selftest
 SIGNOFF_RELEASE_STEPS := stop-release row-release
 
 # The layouts and whole runs first; then the release runs beside the other

@@ -194,9 +194,22 @@ ROW_BACK_COMMON := $(ROW_COMMON) flow/row/corners.tcl flow/stop/report_stage.tcl
 ROW_STOP_VIEWS := $(wildcard build/stop/views/ring_stop_*.lib)
 $(ROW_DIR)/cts.odb $(ROW_DIR)/route_detail.odb $(ROW_DIR)/final.odb: THREADS = $(ROW_BACK_THREADS)
 
+# The back end is built on the stop's own views only. make looks for them when
+# it reads this file, so a fresh tree builds the stop in one make run and the
+# row's back end in a later one, as 'make base' does.
+ROW_STOP_VIEW_FILES := build/stop/views/ring_stop.lef $(foreach corner,slow typical fast,build/stop/views/ring_stop_$(corner).lib)
+ROW_STOP_VIEWS_MISSING := $(filter-out $(wildcard $(ROW_STOP_VIEW_FILES)),$(ROW_STOP_VIEW_FILES))
+.PHONY: row-back-views
+row-back-views:
+ifneq ($(ROW_STOP_VIEWS_MISSING),)
+	@echo "row: the back end needs the stop's views, and make started without $(ROW_STOP_VIEWS_MISSING)" >&2
+	@echo "row: run 'make stop' first and the row target in a later make run, or 'make base'" >&2
+	@false
+endif
+
 .PHONY: row-cts row-route row-final row-gds row-back row-scan-chains row-picture row-signoff row-flat-timing row-clock-report
 
-$(ROW_DIR)/cts.stamp: ROW_ALWAYS $(ROW_DIR)/place_detail.odb
+$(ROW_DIR)/cts.stamp: row-back-views ROW_ALWAYS $(ROW_DIR)/place_detail.odb
 	$(call row_stamp,$(ROW_BACK_COMMON) flow/row/clock.tcl flow/row/clock_report.tcl $(ROW_STOP_VIEWS) $(ROW_DIR)/place_detail.odb)
 $(ROW_DIR)/cts.odb: $(ROW_DIR)/cts.stamp
 	$(ROW_BACK_ENV) $(LAYOUT) flow/row/clock.tcl > $(ROW_DIR)/cts.log 2>&1 || (tail -20 $(ROW_DIR)/cts.log; exit 1)
