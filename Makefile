@@ -248,6 +248,7 @@ stop-signoff: $(STOP_BUILD)/final.gds
 include flow/row/row.mk
 include flow/row/views.mk
 include flow/eco.mk
+include flow/rev2/rev2.mk
 
 # ---------------------------------------------------------------------------
 # Protocol models, run outside CI

@@ -334,7 +334,13 @@ APB registers
 APB3, 32-bit data, 12-bit byte address, word aligned. Every access takes
 at least one wait state. An access to an unmapped address, or with
 ``apb_paddr[1:0]`` not zero, completes with ``apb_pslverr`` high, reads 0 and
-changes nothing. A write to a read-only register is ignored without error.
+changes nothing. A write to a read-only register (type RO below) changes
+nothing, and its response depends on the revision. In revision 1 (release
+1.2, IDCODE 0x10050001) it completes without error. In revision 2 (release
+1.3, IDCODE 0x20050001) it completes with ``apb_pslverr`` high. In both
+revisions it takes one wait state, also while a configuration load or a
+counter snapshot is pending, and the access after it behaves as it would
+without it. Software tells the revisions apart by IDCODE.
 
 ======== ================ ==== ===================================== =========
 address  name             type fields                                reset
@@ -386,7 +392,9 @@ reset.
 =========== ====== ============ =============================================
 instruction code   data reg.    action
 =========== ====== ============ =============================================
-IDCODE      0001   32 bits      captures 0x10050001 (the default after reset)
+IDCODE      0001   32 bits      captures 0x20050001 in revision 2 and
+                                0x10050001 in revision 1 (the default after
+                                reset)
 MBIST_START 1000   1 bit        Update-DR starts one MBIST run
 MBIST_STAT  1001   49 bits      captures done in bit 0, flag k in bit k+1
 BYPASS      1111   1 bit        bypass; every other code acts as BYPASS
@@ -407,20 +415,21 @@ version, and each of them comes from a revision cell: a tie-high
 (``TIEHIx1_ASAP7_75t_R``) and a tie-low (``TIELOx1_ASAP7_75t_R``) cell of the
 kit, abutted in one row of the south strip next to the bit's capture flop. The
 bit's net is on one cell of the pair, and the other cell's output is left
-open. Release 1.2 is version 1, so IDCODE captures 0x10050001.
+open. Release 1.2 is version 1, so IDCODE captures 0x10050001. Release 1.3
+is version 2 and captures 0x20050001.
 
-======== =============================== ============ =====
-IDCODE   instances                       net on       value
-======== =============================== ============ =====
-bit 28   ``u_tap.u_revision_0.u_high``,  ``u_high``   1
+======== =============================== ============ ============ ============
+IDCODE   instances                       revision 1   revision 2   value 1, 2
+======== =============================== ============ ============ ============
+bit 28   ``u_tap.u_revision_0.u_high``,  ``u_high``   ``u_low``    1, 0
          ``u_tap.u_revision_0.u_low``
-bit 29   ``u_tap.u_revision_1.u_high``,  ``u_low``    0
+bit 29   ``u_tap.u_revision_1.u_high``,  ``u_low``    ``u_high``   0, 1
          ``u_tap.u_revision_1.u_low``
-bit 30   ``u_tap.u_revision_2.u_high``,  ``u_low``    0
+bit 30   ``u_tap.u_revision_2.u_high``,  ``u_low``    ``u_low``    0, 0
          ``u_tap.u_revision_2.u_low``
-bit 31   ``u_tap.u_revision_3.u_high``,  ``u_low``    0
+bit 31   ``u_tap.u_revision_3.u_high``,  ``u_low``    ``u_low``    0, 0
          ``u_tap.u_revision_3.u_low``
-======== =============================== ============ =====
+======== =============================== ============ ============ ============
 
 The names are those of the netlist and the layout, where the hierarchy is
 flattened with dots. Synthesis keeps all eight cells, the unused one of each
