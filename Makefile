@@ -264,10 +264,10 @@ include scripts/targets.mk
 # ---------------------------------------------------------------------------
 # Tests: what CI runs, as 'make test'
 
-.PHONY: test test-function-stop test-function-row test-early-row
+.PHONY: test test-function-stop test-function-row test-function-rev2 test-early-row
 
 SIGNOFF_THREADS := 8
-TEST_STEPS := test-function-stop test-function-row ci-stop test-early-row
+TEST_STEPS := test-function-stop test-function-row test-function-rev2 ci-stop test-early-row
 
 test:
 	scripts/run_tests.sh $(TEST_STEPS)
@@ -278,6 +278,10 @@ test-function-stop:
 
 test-function-row:
 	signoff run signoff/row.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/signoff-row
+
+# Revision 2's RTL and bench: the patched copy of eco/rev2.patch
+test-function-rev2: rev2-source
+	signoff run signoff/row_rev2.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/signoff-row_rev2
 
 # The row's constraints on its synthesized netlist
 test-early-row: row-early

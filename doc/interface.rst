@@ -340,7 +340,11 @@ nothing, and its response depends on the revision. In revision 1 (release
 1.3, IDCODE 0x20050001) it completes with ``apb_pslverr`` high. In both
 revisions it takes one wait state, also while a configuration load or a
 counter snapshot is pending, and the access after it behaves as it would
-without it. Software tells the revisions apart by IDCODE.
+without it. Software tells the revisions apart by IDCODE. Revision 2 is a
+metal change of revision 1: the new response comes from five spare cells of
+the south strip (``spare_6_nand``, ``spare_6_oai``, ``spare_6_nor``,
+``spare_6_aoi`` and ``spare_6_inv_a``) in front of ``u_apb.pslverr_q``, and
+the version from the revision cells below (see the specification, Revision 2).
 
 ======== ================ ==== ===================================== =========
 address  name             type fields                                reset

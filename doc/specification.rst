@@ -923,6 +923,98 @@ the stops, and its own rows stay 12% (strip) and 21% (end columns and
 margin) full with the spares in, so neither the outline nor the bump grid
 changes.
 
+Revision 2
+----------
+
+Release 1.3 is revision 2 of the row. It changes one rule of the APB
+interface: a write to a read-only register now completes with
+``apb_pslverr`` high, where revision 1 completes it without error (the
+interface document, APB registers). IDCODE reports version 2. The stop does
+not change. We make the change on release 1.2's final row with spare cells
+and metal alone, so that the chip keeps every base mask of release 1.2.
+
+Logic
+~~~~~
+
+Revision 1's next ``pslverr_q`` is the AND of a completed access out of reset
+and the not-mapped decode. It reaches the flop's D through a buffer
+(``load_slew10487``). Revision 2 ORs into it a completed write, out of
+reset, that is neither a configuration write (CTRL, LIMITS or NODE_i) nor a
+write to COUNT_CTRL. Such a write goes to a read-only register or to an
+unmapped one, and an unmapped one errs already, so the result is exactly the
+new rule. Every term that the new logic needs already exists as a net of
+release 1.2's netlist. We picked nets routed on M4 and below where a choice
+existed, because a net that gains a pin is routed again whole, and its old
+wires go with it.
+
+======== ================ ================================================
+spare    output           function
+======== ================ ================================================
+NAND2    rev2_write_n     not (``apb_pwrite`` and out of reset)
+OAI22    rev2_complete_n  not (complete and not COUNT_CTRL), the other
+                          input of each pair left on the tie-low
+NOR2     rev2_write_done  a completed write out of reset, not to
+                          COUNT_CTRL
+AOI22    rev2_error_n     not (rev2_write_done and not a configuration
+                          write, or revision 1's next pslverr), B2 left on
+                          the tie-high
+INV      rev2_error       the new next pslverr, into ``load_slew10487``
+======== ================ ================================================
+
+The five gates are one group, ``spare_6`` at (174.3, 10.9) um in the south
+strip, chosen by the ECO script as the unused group nearest the cells whose
+nets it joins (17.7 um on average; the next is ``spare_8`` at 35.7 um). The
+paths run on pclk at 10 ns, so timing needs no repair. The IDCODE version
+moves as the interface document describes: the nets of bits 28 and 29 swap
+between the two cells of their revision pairs.
+
+Method
+~~~~~~
+
+The base is release 1.2 rebuilt from its own RTL and scripts (``make
+base``): the stop in one make run and the row in a later one, so that the
+row reads the stop's own views, each level with the thread count that its
+rules fix. Its base-layer digests must equal the recorded ones, and so must
+the digest of every GDS layer of both levels (``runs/layer_digest.txt``).
+
+The patch in ``eco/rev2.patch`` changes ``row_apb_regs`` and ``row_tap`` and
+the testbench. make applies it to a copy in ``build/rev2/source``, and the
+copy is synthesized with release 1.2's settings. That netlist is the
+equivalence reference of the changed layout.
+
+The ECO stage (``flow/rev2``) runs in three steps on the row's final
+database, the one that release 1.2's sign-off judged:
+
+#. ``edit.tcl`` makes the connections of ``change.tcl`` and removes the
+   wires of every net whose pins change. It writes the change's report
+   (``change.tsv``): each pin it connects, each net it routes again and why,
+   and the candidate spare groups.
+#. ``route.tcl`` reads that layout in a scratch session and turns every other
+   signal net into a special net, its wires and vias into special shapes.
+   The router then sees them as fixed metal, and routes the changed nets alone
+   on M1 to M4. The router otherwise moves neighbouring wires and clock
+   trunks as it routes, and a FIXED wire status does not stop it.
+#. ``splice_def.py`` copies only the changed nets' wiring into the edited
+   DEF. It fails unless every other net's entry equals release 1.2's, pins
+   and wires alike.
+
+No cell is added, removed, resized or moved, and the gates left unused stay
+where they are. The 17 changed nets are the five new ones, the six existing
+nets that gain or lose a pin, the group's two tie nets and the four IDCODE
+nets. Of these, ``net1804`` (``apb_pwrite`` after its input buffer) had M5
+wires, so M5 and V4 lose a few shapes. Every layer from V5 up is unchanged.
+
+Sign-off of revision 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/row_rev2.toml`` runs every check of the row on revision 2, with
+the locked limits, the patched copy's bench, coverage and mutants, and a
+``[frozen]`` table against release 1.2's rebuilt row. It keeps the base
+layers, ports, pins, pin order and outline, and holds V5 to M9. Its goals
+allow no added, removed, moved or resized cell, and at most the 17 rerouted
+nets that the report names. The stop keeps release 1.2's layout, views and
+sign-off.
+
 Test
 ----
 

@@ -29,8 +29,12 @@ rev2-source: $(REV2_SOURCE)/applied
 
 # Synthesis of the patched copy with release 1.2's row settings: the netlist
 # that the equivalence check compares with the changed layout
+# Its stamp holds the patched RTL's content, so a change of the bench alone
+# leaves the netlist as it is.
 REV2_RTL := $(addprefix $(REV2_SOURCE)/,$(ROW_RTL))
-$(REV2_SYNTH)/ring_row.v: $(REV2_SOURCE)/applied tools/synth.tcl $(wildcard constraints/row/*.sdc) $(ROW_STOP_LIB) $(ROW_STOP_LEF)
+$(eval $(call content_stamp,$(REV2_SYNTH)/stamp.md5,$(REV2_RTL) tools/synth.tcl $(wildcard constraints/row/*.sdc) $(ROW_STOP_LIB) $(ROW_STOP_LEF),$(REV2_THREADS) $(ROW_VT) $(ROW_DONT_USE)))
+$(REV2_SYNTH)/stamp.md5: $(REV2_SOURCE)/applied
+$(REV2_SYNTH)/ring_row.v: $(REV2_SYNTH)/stamp.md5
 	@mkdir -p $(@D)
 	SYNTH_TOP=ring_row SYNTH_NETLIST=$@.new SYNTH_THREADS=$(REV2_THREADS) SYNTH_DONT_USE="$(ROW_DONT_USE)" \
 	SYNTH_CELL_LIBS="$(ROW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(ROW_MACRO_LIBS)" \
@@ -77,3 +81,42 @@ rev2-signoff: $(REV2_ROW)/final.gds $(REV2_SYNTH)/ring_row.v
 	signoff run signoff/row_rev2.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/row_rev2-full -j $(ROW_BACK_THREADS) \
 	    > $(REV2_DIR)/signoff.rpt 2>&1 || { tail -8 $(REV2_DIR)/signoff.rpt; false; }
 	tail -3 $(REV2_DIR)/signoff.rpt
+
+# Each revision's bench on the other's netlists (the synthesized and the final
+# one): both must fail, and only on the checks that the change touches, the
+# IDCODE version and pslverr on writes to read-only registers. signoff exits 1
+# on the expected failures, so only a higher code stops here.
+REV2_CROSS_ALLOW := --expect-fail apb,tap
+REV2_READ_ONLY := 0x0(04|4[048]|[89ab][048c])
+REV2_CROSS_PSLVERR_OLD := --allow '^APB write of $(REV2_READ_ONLY): pslverr 1$$' --allow 'IDCODE.* reads 20050001'
+REV2_CROSS_PSLVERR_NEW := --allow '^APB write of $(REV2_READ_ONLY): pslverr 0$$' --allow 'IDCODE.* reads 10050001'
+REV2_CROSS_OLD := $(BUILD)/signoff/row_rev2-cross-old-bench
+REV2_CROSS_NEW := $(BUILD)/signoff/row_rev2-cross-new-bench
+.PHONY: rev2-cross-bench rev2-cross-bench-selftest
+rev2-cross-bench: $(REV2_ROW)/final.gds $(REV2_SYNTH)/ring_row.v $(REV2_SOURCE)/applied
+	signoff run signoff/row_rev2.toml --only gatesim -D design=designs/row.json --out $(REV2_CROSS_OLD) -j $(ROW_BACK_THREADS) \
+	    > $(REV2_DIR)/cross_old_bench.rpt 2>&1; test $$? -le 1 || { tail -8 $(REV2_DIR)/cross_old_bench.rpt; false; }
+	signoff run signoff/row_rev2.toml --only gatesim -D row_synth=$(ROW_NETLIST) -D row_def=$(ROW_DIR)/eco.def \
+	    -D row_gds=$(ROW_DIR)/final.gds --out $(REV2_CROSS_NEW) -j $(ROW_BACK_THREADS) \
+	    > $(REV2_DIR)/cross_new_bench.rpt 2>&1; test $$? -le 1 || { tail -8 $(REV2_DIR)/cross_new_bench.rpt; false; }
+	python3 scripts/cross_bench.py $(REV2_CROSS_OLD) $(REV2_CROSS_ALLOW) $(REV2_CROSS_PSLVERR_OLD)
+	python3 scripts/cross_bench.py $(REV2_CROSS_NEW) $(REV2_CROSS_ALLOW) $(REV2_CROSS_PSLVERR_NEW)
+
+# The reader must fail on the first run's logs when pslverr on read-only
+# writes is not among the change's checks.
+rev2-cross-bench-selftest:
+	! python3 scripts/cross_bench.py $(REV2_CROSS_OLD) --allow 'IDCODE.* reads 20050001' --expect-fail apb,tap \
+	    > $(REV2_DIR)/cross_bench_selftest.txt
+	grep -E '^Cross bench: FAIL, a failure that the change does not explain: .*pslverr' $(REV2_DIR)/cross_bench_selftest.txt | head -1
+
+# IR at the uniform-traffic workload, beside the whole run's MBIST window, and
+# the release bars
+.PHONY: rev2-traffic rev2-release
+rev2-traffic:
+	signoff run signoff/row_rev2.toml --only power,ir $(TRAFFIC_WINDOW) --out $(BUILD)/signoff/row_rev2-traffic -j $(ROW_BACK_THREADS) \
+	    > $(REV2_DIR)/traffic.rpt 2>&1 || { tail -8 $(REV2_DIR)/traffic.rpt; false; }
+	tail -3 $(REV2_DIR)/traffic.rpt
+rev2-release:
+	signoff run signoff/row_rev2.toml --release --out $(BUILD)/signoff/row_rev2-release -j $(ROW_BACK_THREADS) \
+	    > $(REV2_DIR)/release.rpt 2>&1 || { tail -8 $(REV2_DIR)/release.rpt; false; }
+	tail -3 $(REV2_DIR)/release.rpt
