@@ -291,19 +291,24 @@ test-early-row: row-early
 # the project's own checks. Each step runs even when an earlier one fails.
 
 .PHONY: signoff stop-traffic row-traffic stop-release row-release
-SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds row-signoff
+SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds rev2-gds
 SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic row-flat-timing row-abstract row-bump-grid row-view-compare row-view-compare-selftest row-abutment \
-	sim-netlist targets targets-selftest handoff base-digest base-digest-selftest layer-digest layer-digest-selftest
-SIGNOFF_RELEASE_STEPS := stop-release row-release
+	sim-netlist targets targets-selftest handoff base-digest base-digest-selftest layer-digest layer-digest-selftest \
+	rev2-traffic rev2-clock-report rev2-targets rev2-targets-selftest rev2-drc-draws rev2-cross-bench rev2-cross-bench-selftest
+SIGNOFF_RELEASE_STEPS := stop-release row-release rev2-release
 
-# The layouts and whole runs first; then the release runs beside the other
-# checks, since neither builds anything that the other reads.
+# The layouts, then the whole runs of release 1.2's row and of revision 2 side
+# by side, and then the release runs beside the other checks, since none of
+# them builds anything that another reads.
 signoff:
 	@scripts/run_tests.sh $(SIGNOFF_LAYOUT_STEPS); layout=$$?; \
+	scripts/run_tests.sh rev2-signoff > $(BUILD)/signoff-rev2-steps.txt 2>&1 & revision=$$!; \
+	scripts/run_tests.sh row-signoff; whole=$$?; \
+	wait $$revision; revised=$$?; cat $(BUILD)/signoff-rev2-steps.txt; \
 	scripts/run_tests.sh $(SIGNOFF_RELEASE_STEPS) > $(BUILD)/signoff-release-steps.txt 2>&1 & release=$$!; \
 	scripts/run_tests.sh $(SIGNOFF_CHECK_STEPS); checks=$$?; \
 	wait $$release; released=$$?; cat $(BUILD)/signoff-release-steps.txt; \
-	test $$layout -eq 0 -a $$checks -eq 0 -a $$released -eq 0
+	test $$layout -eq 0 -a $$whole -eq 0 -a $$revised -eq 0 -a $$checks -eq 0 -a $$released -eq 0
 
 # IR at the uniform-traffic workload, beside the whole runs' MBIST window
 TRAFFIC_WINDOW := -D power_workload=test=workload -D power_from=uniform_traffic_start_ns -D power_to=uniform_traffic_end_ns

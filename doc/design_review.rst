@@ -9,9 +9,10 @@ of the revised plan. Rows R19 to R21 were found while the specification was
 written. Rows C1 to C5 were found on the routed design and its checks, and
 H1 to H5 in preparing the hand-off to the chip. Rows O1 to O3 come from the
 review of the row's outline on the bump pitch, and F1 to F4 from the review
-of release 1.0. Rows L1 and L2 come from the review of release 1.1, and P1
+of release 1.0. Rows L1 and L2 come from the review of release 1.1, P1
 to P5 from the review of the plan for spare cells and the metal revision of
-release 1.2. No requirement was eased.
+release 1.2, and E1 to E5 from the review of the plan for revision 2, the
+metal-only change of release 1.3. No requirement was eased.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -468,3 +469,53 @@ Testbench runs are named by their ``+test=`` argument.
        short.
      - the ECO record's count of hold buffers, and the row's setup slack
        before and after the stage
+   * - E1
+     - The row's rules fix the stop's view paths when make reads them. One
+       make run of a row target in a fresh clone finds no stop views yet, so
+       it builds the row around the provisional 70.632 x 140.130 um stop,
+       and the rebuilt base is not release 1.2's. A stop target reached
+       through a row target also takes the row's thread count, which changes
+       the stop's layout.
+     - high
+     - ``make base`` builds the stop and then the row in make runs of their
+       own, each level's thread count is fixed in its own rules, and the
+       row's back end stops when make started without the stop's views.
+     - the base-layer digests of ``make base`` in a fresh clone, in the
+       trial and the release run
+   * - E2
+     - The base digest covers cells only. If the rebuild routes a wire
+       differently, the masks that revision 2 leaves alone are not the ones
+       release 1.2 was signed off with.
+     - high
+     - A digest of every GDS layer of both levels, recorded in
+       ``runs/layer_digest.txt``. The change routes on M1 to M4, and
+       ``[frozen] layers`` holds V5 and up.
+     - ``make layer-digest`` in the trial and the release run, its
+       self-test, and sign-off's frozen check
+   * - E3
+     - The targets script fails when a spare input is on any net but its
+       tie, so it fails on revision 2, or, if it keeps reading release 1.2's
+       layout, never measures revision 2.
+     - medium
+     - It runs on revision 2's layout and netlist, takes the change's report
+       as the expected connections of the used spares, and measures spare
+       distance over the unused ones.
+     - ``make rev2-targets`` and its self-test on a spare connected to a net
+       that the report does not name
+   * - E4
+     - The deck checks a fifth of the row's windows, and the few windows that
+       hold the change's wires lie in the lightly wired strip, so most may
+       never be drawn.
+     - medium
+     - Further draws with ``--seed`` until every window that holds a changed
+       net has been checked, with the seeds recorded.
+     - ``make rev2-drc-draws`` and its report of windows and seeds
+   * - E5
+     - The router also moves neighbouring wires and the clock trunk, which
+       passes under the APB area, and no goal bounds it, so a moved trunk
+       could shift clock arrival against a flat hold margin of +8.9 ps.
+     - medium
+     - Every net that the change does not name is held as fixed metal while
+       the changed nets are routed, and a goal bounds ``nets_rerouted`` at
+       the 17 nets that the change names.
+     - sign-off's frozen figures of revision 2 and its flat timing

@@ -27,6 +27,10 @@ INPUTS = {
     "row_signoff": "build/signoff/row-full/report.json",
     "row_spares": "build/row/spares.txt",
     "row_power_traffic": "build/signoff/row-traffic/report.json",
+    "stop_changes": "",
+    "stop_base_def": "build/stop/eco.def",
+    "row_changes": "",
+    "row_base_def": "build/row/eco.def",
 }
 
 # Limits
@@ -99,6 +103,8 @@ def fail(target, limit, reason, source):
 
 def path_of(name):
     path = INPUTS[name]
+    if not path:
+        raise Missing(f"no file is given for {name}")
     if not os.path.isfile(path):
         raise Missing(f"{path} is missing")
     return path
@@ -759,43 +765,153 @@ def read_spare_list(name):
     return listed
 
 
+SPARE_GROUP = re.compile(rf"^{SPARE_PREFIX}(\d+)_")
+CHANGE_FIELDS = {"pin": 5, "unpin": 5, "net": 3}
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def def_connections(statements):
+    connections = []
+    for statement in statements:
+        match = re.match(r"- (\S+)", statement)
+        if not match:
+            continue
+        net = plain(match.group(1))
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0]):
+            connections.append((plain(instance), pin, net))
+    return connections
+
+
+def read_changes(name):
+    # pin and unpin records by (instance, pin): (master, net after the change or None)
+    pins = {}
+    nets = {}
+    for number, line in enumerate(read_text(name).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if fields[0] not in CHANGE_FIELDS or len(fields) != CHANGE_FIELDS[fields[0]] or not all(fields):
+            raise Missing(f"{INPUTS[name]} line {number} is not a pin, unpin or net record: "
+                          f"{' '.join(line.split())[:60]}")
+        if fields[0] == "net":
+            nets[plain(fields[1])] = fields[2]
+            continue
+        key = (plain(fields[1]), fields[3])
+        if key in pins:
+            raise Missing(f"{INPUTS[name]} line {number} names {key[0]}/{key[1]} a second time")
+        pins[key] = (fields[2], plain(fields[4]) if fields[0] == "pin" else None)
+    if not pins:
+        raise Missing(f"{INPUTS[name]} names no pin")
+    return pins, nets
+
+
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
+def spare_tie_faults(connections):
+    # No change report: only the flops' clock pins may leave the group's own tie nets.
+    faults = []
+    for instance, pin, net in connections:
+        if is_spare(net) and not is_spare(instance):
+            faults.append(f"tie net {net} reaches {instance}/{pin}")
+        elif is_spare(instance) and not is_spare(net) and pin != "CLK":
+            faults.append(f"{instance}/{pin} is on net {net}")
+        elif is_spare(instance) and is_spare(net) and SPARE_GROUP.match(instance) and SPARE_GROUP.match(net) \
+                and SPARE_GROUP.match(instance).group(1) != SPARE_GROUP.match(net).group(1):
+            faults.append(f"{instance}/{pin} is on {net}, another group's tie net")
+    return faults
+
+
+def spare_change_faults(connections, base, changes):
+    # With a change report, every spare pin and every pin on a tie net is where
+    # the report puts it, or else where it was in the base layout.
+    named = changes[0]
+    before = {(instance, pin): net for instance, pin, net in base if is_spare(instance) or is_spare(net)}
+    faults = []
+    seen = set()
+    for instance, pin, net in connections:
+        key = (instance, pin)
+        if key in seen:
+            faults.append(f"{instance}/{pin} is on more than one net, one of them {net}")
+            continue
+        seen.add(key)
+        if not (is_spare(instance) or is_spare(net) or key in before):
+            continue
+        if key in named:
+            wanted = named[key][1]
+            if net != wanted:
+                faults.append(f"{instance}/{pin} is on net {net}, the change report "
+                              + (f"names {wanted}" if wanted else "leaves it open"))
+        elif net != before.get(key):
+            faults.append(f"{instance}/{pin} is on net {net}, which the change report does not name "
+                          f"(before: {before.get(key) or 'open'})")
+    for key, net in before.items():
+        if key in seen:
+            continue
+        wanted = named[key][1] if key in named else net
+        if wanted is not None:
+            faults.append(f"{key[0]}/{key[1]} is open, " + (f"the change report names {wanted}" if key in named
+                          else f"on {net} before, and the change report does not name it"))
+    for key, (_, wanted) in named.items():
+        if key not in seen and key not in before and wanted is not None and is_spare(key[0]):
+            faults.append(f"{key[0]}/{key[1]} is open, the change report names {wanted}")
+    return faults
+
+
+def change_report_faults(connections, components, changes):
+    actual = {(instance, pin): net for instance, pin, net in connections}
+    faults = []
+    for (instance, pin), (master, wanted) in changes[0].items():
+        if instance not in components:
+            faults.append(f"{instance} is not in the layout")
+        elif components[instance][0] != master:
+            faults.append(f"{instance} is {components[instance][0]}, the change report says {master}")
+        elif actual.get((instance, pin)) != wanted:
+            faults.append(f"{instance}/{pin} is on {actual.get((instance, pin)) or 'no net'}, the change report "
+                          + (f"names {wanted}" if wanted else "leaves it open"))
+    return faults
+
+
 def check_spares():
     for level in ("stop", "row"):
         def_name = f"{level}_def"
         list_name = f"{level}_spares"
+        changes_name = f"{level}_changes"
         source = f"{INPUTS[def_name]}, {INPUTS[list_name]}"
+        if INPUTS[changes_name]:
+            source += f", {INPUTS[changes_name]}"
         limit = f"<= {SPARE_DISTANCE_UM[level]:.0f} um"
+        use_limit = "pins as in the change report" if INPUTS[changes_name] else "report"
         try:
             listed = read_spare_list(list_name)
             units, _, sections = def_sections(def_name, ("COMPONENTS", "NETS"))
             components = def_components(sections["COMPONENTS"], INPUTS[def_name])
+            connections = def_connections(sections["NETS"])
+            changes = base = None
+            if INPUTS[changes_name]:
+                changes = read_changes(changes_name)
+                base = def_connections(def_sections(f"{level}_base_def", ("NETS",))[2]["NETS"])
         except Missing as error:
             fail(f"spare count, {level}", "as placed by the spare stage", str(error), source)
+            fail(f"spare use, {level}", use_limit, str(error), source)
             fail(f"spare distance, {level}", limit, str(error), source)
             continue
 
         # count against the spare stage's list
-        found = {name: value for name, value in components.items() if name.startswith(SPARE_PREFIX)}
+        found = {name: value for name, value in components.items() if is_spare(name)}
         faults = [f"{name} is missing" for name in sorted(listed) if name not in found]
         faults += [f"{name} is not listed" for name in sorted(found) if name not in listed]
         faults += [f"{name} is {found[name][0]}, listed as {listed[name][0]}" for name in sorted(listed)
                    if name in found and found[name][0] != listed[name][0]]
         faults += [f"{name} is not placed" for name in sorted(found) if found[name][1] is None]
-
-        # A spare in use or buffered shows as a pin on another net: only the
-        # flops' clock pins may leave the group's own tie nets.
-        for statement in sections["NETS"]:
-            match = re.match(r"- (\S+)", statement)
-            if not match:
-                continue
-            net = match.group(1)
-            pins = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
-            for instance, pin in pins:
-                own = net.startswith(SPARE_PREFIX) and instance.startswith(SPARE_PREFIX)
-                if net.startswith(SPARE_PREFIX) and not instance.startswith(SPARE_PREFIX):
-                    faults.append(f"tie net {net} reaches {instance}/{pin}")
-                elif instance.startswith(SPARE_PREFIX) and not own and pin != "CLK":
-                    faults.append(f"{instance}/{pin} is on net {net}")
+        if changes is None:
+            faults += spare_tie_faults(connections)
+        else:
+            faults += spare_change_faults(connections, base, changes)
         measured = f"{len(found)} in the layout, {len(listed)} listed"
         if faults:
             measured += f"; {len(faults)} faults, first {faults[0]}"
@@ -810,19 +926,40 @@ def check_spares():
                f"{100 * len(found) / len(cells):.2f}% of {len(cells)} placed standard cells",
                source, None)
 
-        # largest distance from a standard cell to the nearest spare of each kind
+        # used and unused by kind
+        used = {instance for instance, _ in changes[0] if is_spare(instance)} if changes else set()
+        by_kind = {}
+        for name, (_, kind, _) in listed.items():
+            counts = by_kind.setdefault(kind, [0, 0])
+            counts[name not in used] += 1
+        measured = (f"{len(used & set(listed))} used, {len(set(listed) - used)} unused; by kind used/unused "
+                    + ", ".join(f"{kind} {counts[0]}/{counts[1]}" for kind, counts in sorted(by_kind.items())))
+        if changes is None:
+            record(f"spare use, {level}", use_limit, measured + "; no change report", source, None)
+        else:
+            report_faults = change_report_faults(connections, components, changes)
+            report_faults += [f"{name} is not a listed spare" for name in sorted(used - set(listed))]
+            if report_faults:
+                measured += f"; {len(report_faults)} faults, first {report_faults[0]}"
+            record(f"spare use, {level}", use_limit, measured, source, not report_faults)
+
+        # largest distance from a standard cell to the nearest unused spare of each kind
         kinds = {}
         for name, (master, kind, _) in listed.items():
-            if TIE_CELL.match(master) or name not in found or found[name][1] is None:
+            if TIE_CELL.match(master) or name in used or name not in found or found[name][1] is None:
                 continue
             x, y, _ = found[name][1]
             kinds.setdefault(kind, []).append((int(x) / units, int(y) / units))
         if not kinds:
             fail(f"spare distance, {level}", limit, "no placed spare", source)
             continue
+        spent = sorted({kind for master, kind, _ in listed.values() if not TIE_CELL.match(master)} - set(kinds))
+        if spent:
+            fail(f"spare distance, {level}", limit, f"no unused {spent[0]} is left", source)
+            continue
         worst = (0.0, None, None)
         for name, (master, place) in cells.items():
-            if name.startswith(SPARE_PREFIX) or place is None:
+            if is_spare(name) or place is None:
                 continue
             x, y = int(place[0]) / units, int(place[1]) / units
             for kind, points in kinds.items():
@@ -830,9 +967,17 @@ def check_spares():
                 if nearest > worst[0]:
                     worst = (nearest, kind, f"{name} at ({x:.1f}, {y:.1f})")
         distance, kind, cell = worst
+        scope = f" (unused spares only, {len(used)} used)" if changes else ""
+        # The distance limit belongs to the release's spare plan, whose base a
+        # metal revision leaves as it is. A revision uses up spares, so what is
+        # left for the next fix is reported, not judged.
+        passed = distance <= SPARE_DISTANCE_UM[level]
+        if changes:
+            limit = f"reported; the release's base holds {SPARE_DISTANCE_UM[level]:.0f} um"
+            passed = None
         record(f"spare distance, {level}", limit,
-               f"{len(kinds)} kinds; largest {distance:.1f} um, {kind} from {cell}", source,
-               distance <= SPARE_DISTANCE_UM[level])
+               f"{len(kinds)} kinds{scope}; largest {distance:.1f} um, {kind} from {cell}", source,
+               passed)
 
 
 # Broken inputs for the self-test
@@ -938,10 +1083,69 @@ def write_stop_spare_used(path):
         raise Missing(f"{INPUTS['stop_def']} has no net on {SPARE_PREFIX}0_tie_low")
 
 
+def write_spare_on_unnamed_net(path):
+    # the first tied input that the change report does not name, in the first
+    # used spare's group, goes onto a signal net that the report does not name
+    named, nets = read_changes("row_changes")
+    used = sorted(instance for instance, _ in named if SPARE_GROUP.match(instance))
+    if not used:
+        raise Missing(f"{INPUTS['row_changes']} names no spare")
+    group = SPARE_GROUP.match(used[0]).group(1)
+    mentioned = set(nets) | {net for _, net in named.values() if net}
+    _, _, sections = def_sections("row_def", ("NETS",))
+    connections = def_connections(sections["NETS"])
+    ties = {name for name, (master, _, _) in read_spare_list("row_spares").items() if TIE_CELL.match(master)}
+    pins = [(instance, pin, net) for instance, pin, net in connections
+            if instance.startswith(f"{SPARE_PREFIX}{group}_") and instance not in ties
+            and (instance, pin) not in named and net.startswith(f"{SPARE_PREFIX}{group}_")]
+    target = next((net for _, _, net in connections if net.startswith("_") and net not in mentioned), None)
+    if not pins or target is None:
+        raise Missing(f"{INPUTS['row_def']} has no unnamed tied pin in group {group} or no unnamed signal net")
+    victim, pin, tie = pins[0]
+    removed = added = inside = False
+    with open(path_of("row_def"), errors="replace") as source, open(path, "w") as out:
+        for line in source:
+            inside = (inside or line.startswith("NETS ")) and not line.startswith("END NETS")
+            if not inside:
+                pass
+            elif not removed and f"( {victim} {pin} )" in line:
+                line = line.replace(f" ( {victim} {pin} )", "", 1)
+                removed = True
+            elif not added and line.startswith(f"    - {target} "):
+                line = line.replace(f"- {target} ", f"- {target} ( {victim} {pin} ) ", 1)
+                added = True
+            out.write(line)
+    if not (removed and added):
+        raise Missing(f"could not move {victim}/{pin} from {tie} to {target} in {INPUTS['row_def']}")
+
+
+def write_report_wrong_net(path):
+    # the first pin record of a spare names the group's low tie net instead
+    done = False
+    with open(path, "w") as out:
+        for line in read_text("row_changes").splitlines():
+            fields = line.split("\t")
+            if not done and fields[0] == "pin" and len(fields) == 5 and SPARE_GROUP.match(fields[1]):
+                fields[4] = f"{SPARE_PREFIX}{SPARE_GROUP.match(fields[1]).group(1)}_low"
+                line = "\t".join(fields)
+                done = True
+            out.write(line + "\n")
+    if not done:
+        raise Missing(f"{INPUTS['row_changes']} has no pin record of a spare")
+
+
+def write_report_unparsed(path):
+    with open(path, "w") as out:
+        out.write(read_text("row_changes").rstrip("\n") + "\n")
+        out.write("pin\tspare_0_nand\tA\n")
+
+
 BREAKS = {"wide-channel": write_wide_channel, "all-slvt": write_all_slvt,
           "dense-stop": write_dense_stop,
           "row-spares-in-strip": write_row_spares_in_strip, "stop-spare-lost": write_stop_spare_lost,
           "stop-spare-used": write_stop_spare_used,
+          "rev2-spare-on-unnamed-net": write_spare_on_unnamed_net, "rev2-report-wrong-net": write_report_wrong_net,
+          "rev2-report-unparsed": write_report_unparsed,
           "chains-without-counts": write_chains_without_counts,
           "chains-without-pclk-lockups": write_chains_without_pclk_lockups}
 

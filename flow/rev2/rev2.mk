@@ -120,3 +120,12 @@ rev2-release:
 	signoff run signoff/row_rev2.toml --release --out $(BUILD)/signoff/row_rev2-release -j $(ROW_BACK_THREADS) \
 	    > $(REV2_DIR)/release.rpt 2>&1 || { tail -8 $(REV2_DIR)/release.rpt; false; }
 	tail -3 $(REV2_DIR)/release.rpt
+
+# Insertion delay and skew of revision 2's row, whose clock nets the change holds
+.PHONY: rev2-clock-report
+rev2-clock-report: $(REV2_ROW)/reports/clock_final.txt
+$(REV2_ROW)/reports/clock_final.txt: $(REV2_ROW)/eco.odb flow/row/report_clock.tcl flow/row/clock_report.tcl
+	@mkdir -p $(@D)
+	$(ROW_BACK_ENV) STAGE_DIR=$(REV2_ROW) $(TIMING) flow/row/report_clock.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	mv $@.log $@
+	grep "^Clock final" $@
