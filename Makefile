@@ -294,7 +294,7 @@ test-early-row: row-early
 SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds rev2-gds
 SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic row-flat-timing row-abstract row-bump-grid row-view-compare row-view-compare-selftest row-abutment \
 	sim-netlist targets targets-selftest handoff base-digest base-digest-selftest layer-digest layer-digest-selftest \
-	rev2-traffic rev2-clock-report rev2-targets rev2-targets-selftest rev2-drc-draws rev2-cross-bench rev2-cross-bench-selftest
+	rev2-traffic rev2-clock-report rev2-targets rev2-targets-selftest rev2-drc-draws rev2-cross-bench rev2-cross-bench-selftest rev2-checks
 SIGNOFF_RELEASE_STEPS := stop-release row-release rev2-release
 
 # The layouts, then the whole runs of release 1.2's row and of revision 2 side

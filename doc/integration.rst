@@ -311,21 +311,43 @@ base is therefore rebuilt from the release commit and not copied from a
 machine that may be gone.
 
 #. Check out the release commit into an empty folder, with an empty build
-   folder, and run ``make stop`` and then ``make row-gds``. The thread counts
-   are part of the Makefiles and must not be changed on the command line,
-   since the placer and the router follow them.
-#. Run ``make base-digest``. It computes a digest of every cell's master,
-   place and orientation and of the die from each level's final DEF, and
-   fails unless both equal the digests that the release recorded in
-   ``runs/base_digest.txt``. Two builds of release 1.2 from committed files,
-   the trial that recorded ``runs/signoff.csv`` and the release run, gave the
-   same digests.
+   folder, and run ``make base``. It builds the stop in one make run and the
+   row in a later one, because the row's rules take the stop's views only
+   when make starts with them. The thread counts are part of each level's
+   rules and must not be changed on the command line, since the placer and
+   the router follow them.
+#. ``make base`` then checks two sets of digests against the ones that the
+   release recorded. ``runs/base_digest.txt`` covers every cell's master,
+   place and orientation and the die, from each level's final DEF.
+   ``runs/layer_digest.txt`` covers every GDS layer of both levels, each
+   cell's shapes and the places of the cells that draw on the layer, so the
+   masks that a change leaves alone are provably release 1.2's. Release
+   1.2's trial and release builds and a fresh build through ``make base``
+   gave the same digests.
 #. Apply the change as a script on the rebuilt ``eco.odb`` of the level: take
    spare inputs off their tie nets, connect them and the spare output to the
-   logic, and route only the changed nets. The RTL or bench change goes in
-   as a patch that make applies to a copy, and the change gets its own
-   sign-off configuration with the same limits and a ``[frozen]`` table with
-   ``keep = ["base_layers"]`` against the rebuilt base.
+   logic, and route only the changed nets with every other net held. The RTL
+   or bench change goes in as a patch that make applies to a copy, and the
+   change gets its own sign-off configuration with the same limits and a
+   ``[frozen]`` table against the rebuilt base.
+
+Revision 2 (release 1.3) is such a change, made by ``make rev2`` (the
+specification, Revision 2). Against release 1.2 it changes these masks
+only, as the layer digests of the two GDS files show:
+
+============ ===============================================================
+masks        what changes
+============ ===============================================================
+M1 to M4,    wires and vias of the 17 changed nets, around the APB registers
+V1 to V3     in the south strip and at the revision cells
+M5, V4       the old wires of ``apb_pwrite``'s net after its input buffer,
+             which is routed again on M1 to M4
+============ ===============================================================
+
+Every base layer, V5 and every layer above it are release 1.2's. The
+stop, its GDS and its views are release 1.2's. The row's LEF has the same
+pins as release 1.2's, and its timing views are written again from the
+changed layout (``build/rev2/handoff``).
 
 A change in the stop alters the stop's GDS and timing views, so the row is
 then routed again on its own base, with its placement unchanged.

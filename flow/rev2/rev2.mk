@@ -129,3 +129,147 @@ $(REV2_ROW)/reports/clock_final.txt: $(REV2_ROW)/eco.odb flow/row/report_clock.t
 	$(ROW_BACK_ENV) STAGE_DIR=$(REV2_ROW) $(TIMING) flow/row/report_clock.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	mv $@.log $@
 	grep "^Clock final" $@
+
+# Picture of the change around the APB registers for the run record
+.PHONY: rev2-picture
+rev2-picture: runs/rev2-change.png
+runs/rev2-change.png: $(REV2_ROW)/eco.odb flow/rev2/picture_mark.tcl flow/rev2/picture_draw.tcl
+	$(ROW_BACK_ENV) PICTURE_DEF=$(REV2_ROW)/eco.def ECO_REPORT=$(REV2_REPORT) PICTURE_MARKED=$(REV2_ROW)/picture.def \
+	    PICTURE_MARK='spare_6_*' $(TIMING) flow/rev2/picture_mark.tcl > $(REV2_ROW)/picture.log 2>&1 || (tail -5 $(REV2_ROW)/picture.log; exit 1)
+	$(ROW_BACK_ENV) PICTURE_MARKED=$(REV2_ROW)/picture.def PICTURE=$@ PICTURE_RESOLUTION=0.03 PICTURE_AREA='165 0 212 24' \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit flow/rev2/picture_draw.tcl >> $(REV2_ROW)/picture.log 2>&1 \
+	    || (tail -5 $(REV2_ROW)/picture.log; exit 1)
+	grep "^Picture" $(REV2_ROW)/picture.log
+
+
+# ---------------------------------------------------------------------------
+# Checks of revision 2 after its whole sign-off run: netlist simulations, the
+# row's views and their checks, flat timing and the hand-off set. They reuse
+# release 1.2's rules in sub-makes that point them at revision 2's files, so
+# release 1.2's targets keep their own. Everything is written under build/rev2.
+
+.PHONY: rev2-checks rev2-sim-netlist rev2-run-inputs rev2-views rev2-lef-pins rev2-lef-pins-selftest rev2-flat-timing rev2-handoff
+
+REV2_IDCODE := 20050001
+REV2_DESIGN := designs/row_rev2.json
+REV2_SIGNOFF_RUN ?= $(BUILD)/signoff/row_rev2-full
+REV2_STOP_RUN ?= $(BUILD)/signoff/stop-full
+REV2_VIEWS := $(REV2_ROW)/views
+REV2_HANDOFF := $(REV2_DIR)/handoff
+REV2_CHECKS := $(REV2_DIR)/checks
+
+# Release 1.2's files that the sub-makes read as they are, so that no rule of
+# the base (the stop's stamps among them) is ever started from here
+REV2_KEEP := $(REV2_BASE_DB) $(REV2_BASE_DEF) $(ROW_DIR)/bumps.toml $(ROW_STOP_GDS) $(ROW_STOP_VIEW_FILES)
+rev2_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(addprefix -o ,$(REV2_KEEP))
+
+# Netlist simulations of the patched copy, the synthesized netlist and the
+# final netlist, with the stop's final netlist in every stop
+REV2_SIM_VARS := SIM_DIR=$(REV2_DIR)/sim SIM_DESIGN=$(REV2_DESIGN) SIM_IDCODE=$(REV2_IDCODE) \
+	SIM_ROW_NETLIST=$(REV2_ROW)/eco.v SIM_ROW_SYNTH=$(REV2_SYNTH)/ring_row.v
+rev2-sim-netlist:
+	+$(rev2_make) -k $(REV2_SIM_VARS) sim-netlist
+
+# Each sign-off run must have read the layouts as they are now, because the
+# views, flat timing and the hand-off take its netlists and parasitics beside
+# the GDS and views of the build.
+REV2_ROW_RUN_FILES ?= $(REV2_ROW)/eco.def $(REV2_ROW)/final.gds $(REV2_SYNTH)/ring_row.v $(ROW_STOP_GDS)
+REV2_STOP_RUN_FILES := $(STOP_BUILD)/eco.def $(STOP_BUILD)/final.gds
+RUN_INPUTS := python3 scripts/handoff/run_inputs.py
+rev2-run-inputs:
+	@status=0; \
+	$(RUN_INPUTS) $(REV2_SIGNOFF_RUN) $(REV2_ROW_RUN_FILES) || status=1; \
+	$(RUN_INPUTS) $(REV2_STOP_RUN) $(REV2_STOP_RUN_FILES) || status=1; \
+	exit $$status
+
+# Views of the changed row, their comparison with flat timing of revision 2's
+# sign-off run, the abutment trial and the pins against release 1.2's LEF. The
+# flat figures are taken again whenever the runs' reports change, since their
+# rules look only at the dates of the netlists.
+REV2_VIEW_VARS := ROW_VIEWS_STAGE=$(REV2_ROW) ROW_FLAT_ROW=$(REV2_SIGNOFF_RUN) ROW_FLAT_STOP=$(REV2_STOP_RUN)
+rev2-views: rev2-run-inputs $(REV2_ROW)/bumps.toml
+	@mkdir -p $(REV2_VIEWS)/compare
+	@sha256sum $(REV2_SIGNOFF_RUN)/report.json $(REV2_STOP_RUN)/report.json > $(REV2_VIEWS)/compare/runs.txt.new
+	@cmp -s $(REV2_VIEWS)/compare/runs.txt.new $(REV2_VIEWS)/compare/runs.txt \
+	    || { rm -f $(REV2_VIEWS)/compare/flat_*.csv; mv $(REV2_VIEWS)/compare/runs.txt.new $(REV2_VIEWS)/compare/runs.txt; }
+	@rm -f $(REV2_VIEWS)/compare/runs.txt.new
+	+$(rev2_make) -k $(REV2_VIEW_VARS) row-abstract row-view-compare row-view-compare-selftest row-abutment \
+	    rev2-lef-pins rev2-lef-pins-selftest
+
+# The bump feed points are release 1.2's, since the change leaves V5 and above
+# as they were. views.tcl still checks them against the M9 of revision 2's row.
+$(REV2_ROW)/bumps.toml: FORCE
+	@cmp -s $(ROW_DIR)/bumps.toml $@ || cp $(ROW_DIR)/bumps.toml $@
+
+# Every pin of revision 2's LEF must equal release 1.2's in name, direction,
+# use, layer and shapes. These two run inside rev2-views, whose sub-make has
+# the rule of the LEF.
+REV2_BASE_LEF := $(ROW_DIR)/views/ring_row.lef
+LEF_PINS := python3 scripts/handoff/lef_pins.py --macro ring_row
+rev2-lef-pins: $(REV2_VIEWS)/ring_row.lef scripts/handoff/lef_pins.py
+	@test -s $(REV2_BASE_LEF) || { echo "rev2-lef-pins: no LEF of release 1.2 at $(REV2_BASE_LEF) (make row-abstract)"; false; }
+	$(LEF_PINS) $(REV2_BASE_LEF) $< > $(REV2_VIEWS)/lef_pins.rpt; status=$$?; cat $(REV2_VIEWS)/lef_pins.rpt; exit $$status
+
+# A copy of revision 2's LEF with one pin moved by 36 nm must fail and name that pin.
+REV2_LEF_SELFTEST := $(REV2_VIEWS)/lef_pins_selftest
+rev2-lef-pins-selftest: $(REV2_VIEWS)/ring_row.lef scripts/handoff/lef_pins.py
+	rm -rf $(REV2_LEF_SELFTEST)
+	mkdir -p $(REV2_LEF_SELFTEST)
+	$(LEF_PINS) $< --write-moved apb_pwrite --output $(REV2_LEF_SELFTEST)/moved.lef
+	$(LEF_PINS) $< $(REV2_LEF_SELFTEST)/moved.lef > $(REV2_LEF_SELFTEST)/moved.txt; test $$? -eq 1
+	grep '^LEF pins: FAIL' $(REV2_LEF_SELFTEST)/moved.txt
+	grep -q '^LEF pins: FAIL, pin apb_pwrite differs: ' $(REV2_LEF_SELFTEST)/moved.txt
+	test $$(grep -c '^LEF pins: FAIL, pin ' $(REV2_LEF_SELFTEST)/moved.txt) -eq 1
+	@echo "LEF PINS SELFTEST PASS"
+
+# Flat timing of the row on revision 2's sign-off netlist and parasitics
+rev2-flat-timing: rev2-run-inputs
+	+$(rev2_make) ROW_FLAT_DIR=$(REV2_ROW)/flat ROW_FLAT_ROW=$(REV2_SIGNOFF_RUN) ROW_FLAT_STOP=$(REV2_STOP_RUN) row-flat-timing
+
+# Hand-off set of revision 2: the row's files from its own layout, views and
+# sign-off run, the stop's as in release 1.2. Then the bump grid of two rows
+# from revision 2's LEF, and the GDS layers that differ from release 1.2's.
+# The three go on past a failure of another.
+REV2_HANDOFF_VARS := HANDOFF_DIR=$(REV2_HANDOFF) HANDOFF_ROW_RUN=$(REV2_SIGNOFF_RUN) HANDOFF_STOP_RUN=$(REV2_STOP_RUN) \
+	HANDOFF_ROW_GDS=$(REV2_ROW)/final.gds HANDOFF_ROW_VIEWS=$(REV2_VIEWS)
+rev2-handoff: rev2-run-inputs
+	+@status=0; \
+	$(rev2_make) $(REV2_HANDOFF_VARS) handoff || status=1; \
+	$(rev2_make) $(REV2_VIEW_VARS) row-bump-grid || status=1; \
+	$(rev2_make) $(REV2_HANDOFF)/layers_changed.txt || status=1; \
+	exit $$status
+
+# Layers of the metal change are expected to differ (exit 1). A layer from V5
+# up, or a GDS equal to release 1.2's, fails.
+REV2_FROZEN_LAYERS := V5 M6 V6 M7 V7 M8 V8 M9
+REV2_GDS := $(REV2_ROW)/final.gds
+$(REV2_HANDOFF)/layers_changed.txt: $(REV2_GDS) scripts/handoff/layer_digest.py
+	$(layer_digest_python)
+	@mkdir -p $(@D)
+	$(LAYER_DIGEST) --compare $(ROW_DIR)/final.gds $(REV2_GDS) > $@.log 2>&1; test $$? -eq 1 \
+	    || { cat $@.log; echo "rev2-handoff: the layer compare did not report differing layers (exit 1)"; false; }
+	@count=$$(sed -n 's/^Layer compare: \([0-9]*\) of [0-9]* layers differ .*/\1/p' $@.log); \
+	test -n "$$count" -a "$$count" = "$$(grep -c '^Layer differs: ' $@.log)" \
+	    || { cat $@.log; echo "rev2-handoff: cannot read the layer compare"; false; }
+	{ echo "# Generated by 'make rev2-handoff' (scripts/handoff/layer_digest.py --compare $(ROW_DIR)/final.gds $(REV2_GDS)); do not edit"; \
+	  grep '^Layer differs: \|^Layer compare: ' $@.log; } > $@.new
+	@frozen=$$(sed -n 's/^Layer differs: [0-9]*\/[0-9]* (\([^)]*\)).*/\1/p' $@.new | tr ',' '\n' | sed 's/\..*//' \
+	    | grep -x -F $(addprefix -e ,$(REV2_FROZEN_LAYERS)) | sort -u); \
+	if [ -n "$$frozen" ]; then cat $@.new; echo "rev2-handoff: FAIL, layers from V5 up differ:" $$frozen; false; fi
+	mv $@.new $@
+	rm $@.log
+	cat $@
+
+# All of the above, each in its own make run, going on past a failure
+REV2_CHECK_STEPS := rev2-sim-netlist rev2-views rev2-flat-timing rev2-handoff
+rev2-checks:
+	@mkdir -p $(REV2_CHECKS)
+	@failed=; for step in $(REV2_CHECK_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(REV2_CHECKS)/$$step.log 2>&1; then verdict=PASS; \
+	    else verdict=FAIL; failed="$$failed $$step"; fi; \
+	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, $(REV2_CHECKS)/$$step.log)"; \
+	    [ $$verdict = PASS ] || tail -n 30 $(REV2_CHECKS)/$$step.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "rev2-checks: failed:$$failed"; false; fi
+	@echo "rev2-checks: all $(words $(REV2_CHECK_STEPS)) steps passed"

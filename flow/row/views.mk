@@ -1,7 +1,10 @@
 # Row hand-off views for the chip: abstract LEF and Liberty views by mode and corner
 # with their guard, their comparison with flat timing, and a trial of two abutted rows
 
-ROW_VIEWS := $(ROW_DIR)/views
+# The routed row that the views are written from (its eco.odb and bumps.toml),
+# and their folder. Revision 2 sets both for its own row (flow/rev2/rev2.mk).
+ROW_VIEWS_STAGE ?= $(ROW_DIR)
+ROW_VIEWS ?= $(ROW_VIEWS_STAGE)/views
 ROW_VIEW_CORNERS := slow typical fast
 ROW_SCAN_MODES := shift capture
 ROW_SCAN_CORNERS := slow fast
@@ -18,13 +21,13 @@ row-abstract: $(ROW_VIEW_FILES)
 # One session a mode and corner, since a view written with several corners
 # loaded gets the slow clock-to-output. Each session reads the stop's view of
 # its own corner.
-$(ROW_VIEWS)/raw/ring_row_%.lib: $(ROW_DIR)/eco.odb $(ROW_DIR)/bumps.toml flow/row/views.tcl flow/row/setup.tcl \
+$(ROW_VIEWS)/raw/ring_row_%.lib: $(ROW_VIEWS_STAGE)/eco.odb $(ROW_VIEWS_STAGE)/bumps.toml flow/row/views.tcl flow/row/setup.tcl \
 		flow/row/corners.tcl $(wildcard constraints/row/*.sdc) $(ROW_STOP_VIEWS)
 	@mkdir -p $(@D)
 	@test -f $(dir $(ROW_STOP_LIB))ring_stop_$(lastword $(subst _, ,$*)).lib \
 	    || { echo "row-abstract: no stop view $(dir $(ROW_STOP_LIB))ring_stop_$(lastword $(subst _, ,$*)).lib"; false; }
 	$(ROW_BACK_ENV) LAYOUT_SDC=constraints/row/$(firstword $(subst _, ,$*)).sdc CORNERS=$(lastword $(subst _, ,$*)) \
-	    VIEWS_MODE=$(firstword $(subst _, ,$*)) VIEWS_LIB=$@ VIEWS_DIR=$(ROW_VIEWS) \
+	    VIEWS_MODE=$(firstword $(subst _, ,$*)) VIEWS_LIB=$@ VIEWS_DIR=$(ROW_VIEWS) STAGE_DIR=$(ROW_VIEWS_STAGE) \
 	    $(LAYOUT) flow/row/views.tcl > $(ROW_VIEWS)/views_$*.log 2>&1 || { tail -5 $(ROW_VIEWS)/views_$*.log; false; }
 	grep -h "^Views" $(ROW_VIEWS)/views_$*.log
 $(ROW_VIEWS)/ring_row.lef: $(ROW_VIEWS)/raw/ring_row_func_slow.lib

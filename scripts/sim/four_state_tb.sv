@@ -121,8 +121,9 @@ module tb;
   endtask
 
   // IDCODE through the TAP, from Test-Logic-Reset. TMS changes on the falling
-  // edge of TCK and TDO is taken on the rising one.
-  localparam logic [31:0] IDCODE = 32'h1005_0001;
+  // edge of TCK and TDO is taken on the rising one. The expected code comes
+  // from +idcode, which the make rules set once per revision.
+  logic [31:0] idcode;
 
   task automatic tap_step(logic tms_value, output logic tdo_value);
     @(negedge tck);
@@ -148,10 +149,10 @@ module tb;
     tap_step(1'b1, ignored);
     tap_step(1'b0, ignored);
 
-    if (value !== IDCODE) begin
+    if (value !== idcode) begin
       failures++;
     end
-    $display("%0.1f ns: IDCODE reads %h, expected %h", $realtime, value, IDCODE);
+    $display("%0.1f ns: IDCODE reads %h, expected %h", $realtime, value, idcode);
   endtask
 
   string tck_mode = "running";
@@ -160,6 +161,9 @@ module tb;
   // Resets from time 0, each for exactly its minimum length
   initial begin
     void'($value$plusargs("tck=%s", tck_mode));
+    if (!$value$plusargs("idcode=%h", idcode)) begin
+      $fatal(1, "give the expected IDCODE as +idcode=HEX");
+    end
 
     // A reset left out, to see the check fail
     void'($value$plusargs("omit_reset=%s", omitted_reset));

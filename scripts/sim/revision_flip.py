@@ -13,6 +13,7 @@ REVISION_CELL = re.compile(
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bit", type=int, required=True, help="revision cell pair, 0 for IDCODE bit 28")
+    parser.add_argument("--idcode", help="IDCODE of the netlist as given (hex), to name the one it reads after the flip")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -38,6 +39,10 @@ def main():
         output.writelines(lines)
     print("revision_flip: pair %d, net %s now on u_low and net %s on u_high, in %s"
           % (args.bit, high.group(4), low.group(4), args.output))
+    if args.idcode:
+        # Whichever cell drove the bit, the other one now does.
+        idcode = int(args.idcode, 16)
+        print("revision_flip: IDCODE %08x reads %08x after the flip" % (idcode, idcode ^ (1 << (28 + args.bit))))
 
 
 if __name__ == "__main__":

@@ -1,16 +1,20 @@
 # Netlist simulations: scan shift, control outputs after reset, MBIST
 
-SIM_DIR := $(BUILD)/sim
+SIM_DIR ?= $(BUILD)/sim
 SIM_SEED ?= 1
 SIM_CELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 SIM_CELL_MODELS := $(sort $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_*.v)) $(SIM_CELL_DIR)/empty.v
 SIM_MACRO_MODELS := models/sram_fault.sv models/fakeregfile_64x64.sv
 # tie cells of the revision, which the RTL instantiates
 SIM_TIE_MODELS := $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_*.v)
-SIM_ROW_RTL := $(call json_list,designs/row.json,["files"])
-SIM_ROW_RTL_ONLY := $(filter-out rtl/stop/%,$(SIM_ROW_RTL))
-SIM_BENCH := $(call json_list,designs/row.json,["bench"]["files"])
-SIM_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("designs/row.json"))["bench"]["top"])')
+# RTL and bench of the row, and the IDCODE that the four-state run expects.
+# Revision 2 sets all three for its patched copy (flow/rev2/rev2.mk).
+SIM_DESIGN ?= designs/row.json
+SIM_IDCODE ?= 10050001
+SIM_ROW_RTL := $(call json_list,$(SIM_DESIGN),["files"])
+SIM_ROW_RTL_ONLY := $(filter-out rtl/stop/% %/rtl/stop/%,$(SIM_ROW_RTL))
+SIM_BENCH := $(call json_list,$(SIM_DESIGN),["bench"]["files"])
+SIM_BENCH_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(SIM_DESIGN))
 
 SIM_STOP_NETLIST ?= $(STOP_BUILD)/eco.v
 SIM_ROW_NETLIST ?= build/row/eco.v
@@ -71,24 +75,30 @@ sim-four-state:
 	@failed=0; for design in rtl synth final; do for tck in running stopped; do \
 	    options="$(SIMULATE_NETLIST)"; [ $$design = rtl ] && options=; \
 	    $(sim_run) $(SIM_DIR)/four_state_$${design}_$$tck.log "FOUR STATE PASS" "FOUR STATE FAIL" \
-	        $(SIMULATE_FILES) $(SIM_DIR)/four_state_$$design.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $$options +tck=$$tck \
+	        $(SIMULATE_FILES) $(SIM_DIR)/four_state_$$design.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $$options +tck=$$tck +idcode=$(SIM_IDCODE) \
 	    || failed=$$((failed + 1)); \
 	done; done; [ $$failed -eq 0 ] || { echo "sim-four-state: $$failed of 6 runs failed"; false; }
 
 # The IDCODE read must fail on the final row with version bit 28 moved to its
-# tie-low cell, as a metal revision would move it, and read 00050001.
+# other revision cell, as a metal revision would move it, and name the code it
+# reads instead (00050001 on release 1.2).
 sim-idcode-selftest:
 	@mkdir -p $(SIM_DIR)
 	$(sim_row_cells)
-	python3 scripts/sim/revision_flip.py --bit 0 $(SIM_DIR)/row_final.v $(SIM_DIR)/row_flipped.v
+	python3 scripts/sim/revision_flip.py --bit 0 --idcode $(SIM_IDCODE) $(SIM_DIR)/row_final.v $(SIM_DIR)/row_flipped.v \
+	    | tee $(SIM_DIR)/row_flipped.txt
 	$(call sim_list,$(SIM_DIR)/four_state_flipped.f,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(SIM_DIR)/row_flipped.v scripts/sim/four_state_tb.sv)
-	@if $(sim_run) $(SIM_DIR)/four_state_flipped.log "FOUR STATE PASS" "FOUR STATE FAIL" \
-	    $(SIMULATE_FILES) $(SIM_DIR)/four_state_flipped.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $(SIMULATE_NETLIST) +tck=running; then \
+	@flipped=$$(sed -n 's/^revision_flip: IDCODE [0-9a-f]* reads \([0-9a-f]*\) after the flip$$/\1/p' $(SIM_DIR)/row_flipped.txt); \
+	if [ -z "$$flipped" ]; then \
+	    echo "sim-idcode-selftest: FAIL, revision_flip.py named no flipped IDCODE"; false; \
+	elif $(sim_run) $(SIM_DIR)/four_state_flipped.log "FOUR STATE PASS" "FOUR STATE FAIL" \
+	    $(SIMULATE_FILES) $(SIM_DIR)/four_state_flipped.f $(SIMULATE_TOP) tb $(SIMULATE_SEED) $(SIM_SEED) $(SIMULATE_NETLIST) \
+	    +tck=running +idcode=$(SIM_IDCODE); then \
 	    echo "sim-idcode-selftest: FAIL, the flipped netlist passed"; false; \
-	elif grep -q "IDCODE reads 00050001, expected 10050001" $(SIM_DIR)/four_state_flipped.log; then \
-	    echo "sim-idcode-selftest: PASS, the flipped netlist reads IDCODE 00050001 and fails"; \
+	elif grep -q "IDCODE reads $$flipped, expected $(SIM_IDCODE)" $(SIM_DIR)/four_state_flipped.log; then \
+	    echo "sim-idcode-selftest: PASS, the flipped netlist reads IDCODE $$flipped and fails"; \
 	else \
-	    echo "sim-idcode-selftest: FAIL, the flipped netlist failed, but not on IDCODE 00050001"; false; \
+	    echo "sim-idcode-selftest: FAIL, the flipped netlist failed, but not on IDCODE $$flipped"; false; \
 	fi
 
 # MBIST run of the row testbench: the stop's netlist in the row RTL, then the final row
