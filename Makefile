@@ -291,7 +291,7 @@ test-early-row: row-early
 # the project's own checks. Each step runs even when an earlier one fails.
 
 .PHONY: signoff stop-traffic row-traffic stop-release row-release
-SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds rev2-gds
+SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds rev2-gds rev2-synth
 SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic row-flat-timing row-abstract row-bump-grid row-view-compare row-view-compare-selftest row-abutment \
 	sim-netlist targets targets-selftest handoff base-digest base-digest-selftest layer-digest layer-digest-selftest \
 	rev2-traffic rev2-clock-report rev2-targets rev2-targets-selftest rev2-drc-draws rev2-cross-bench rev2-cross-bench-selftest rev2-checks
@@ -302,7 +302,7 @@ SIGNOFF_RELEASE_STEPS := stop-release row-release rev2-release
 # them builds anything that another reads.
 signoff:
 	@scripts/run_tests.sh $(SIGNOFF_LAYOUT_STEPS); layout=$$?; \
-	scripts/run_tests.sh rev2-signoff > $(BUILD)/signoff-rev2-steps.txt 2>&1 & revision=$$!; \
+	scripts/run_tests.sh rev2-signoff-run > $(BUILD)/signoff-rev2-steps.txt 2>&1 & revision=$$!; \
 	scripts/run_tests.sh row-signoff; whole=$$?; \
 	wait $$revision; revised=$$?; cat $(BUILD)/signoff-rev2-steps.txt; \
 	scripts/run_tests.sh $(SIGNOFF_RELEASE_STEPS) > $(BUILD)/signoff-release-steps.txt 2>&1 & release=$$!; \

@@ -76,8 +76,13 @@ rev2:
 	$(MAKE) --no-print-directory base
 	$(MAKE) --no-print-directory rev2-source rev2-synth rev2-gds
 
-# Whole sign-off of revision 2
+# Whole sign-off of revision 2. make signoff builds the layout first and runs
+# rev2-signoff-run beside release 1.2's row sign-off, without the rules of the
+# base, whose stamps the other make run checks at the same time.
+.PHONY: rev2-signoff-run
 rev2-signoff: $(REV2_ROW)/final.gds $(REV2_SYNTH)/ring_row.v
+	$(MAKE) --no-print-directory rev2-signoff-run
+rev2-signoff-run:
 	signoff run signoff/row_rev2.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/row_rev2-full -j $(ROW_BACK_THREADS) \
 	    > $(REV2_DIR)/signoff.rpt 2>&1 || { tail -8 $(REV2_DIR)/signoff.rpt; false; }
 	tail -3 $(REV2_DIR)/signoff.rpt
