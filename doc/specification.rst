@@ -1015,6 +1015,20 @@ allow no added, removed, moved or resized cell, and at most the 17 rerouted
 nets that the report names. The stop keeps release 1.2's layout, views and
 sign-off.
 
+The targets script runs on revision 2's layout with the change's report as
+the expected connections of the used spares. A spare pin on any net that
+the report does not name fails it. The distance to the nearest spare of
+each kind is measured over the unused spares and reported: a revision uses
+spares up, so around ``spare_6`` the nearest unused OAI22 is now 58.1 um
+away (run release-1.3), while the 40 um of the spare plan holds on the
+release's base, which no revision changes.
+
+Each revision's testbench also runs on the other revision's netlists, and
+both runs must fail on the IDCODE version and on pslverr of read-only
+writes alone. The DRC deck checks a sample of the row's windows, so the
+revision's checks list the windows that hold a changed net and draw again
+with ``--seed`` until each has been checked.
+
 Test
 ----
 
