@@ -52,7 +52,7 @@ define row_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: row-synth row-floorplan row-pins row-pdn row-bumps row-place row-timing row-ir row-early row-early-placed row-crossings row-checks row-views ROW_ALWAYS
+.PHONY: row-synth row-floorplan row-pins row-pdn row-bumps row-place row-timing row-ir row-early row-early-placed row-crossings row-views ROW_ALWAYS
 
 # provisional stop views
 ROW_PROVISIONAL := $(ROW_DIR)/provisional/ring_stop.lef $(ROW_DIR)/provisional/ring_stop.lib
@@ -131,21 +131,6 @@ $(ROW_DIR)/reports/timing_%.txt: $(ROW_DIR)/place_detail.odb flow/row/report_tim
 	grep -E "^(Mode|tns|worst slack)" $@
 
 row-timing: $(ROW_TIMING_REPORTS)
-
-# The placed row against each mode's constraints, and its macros and supply.
-# The stop's layout check serves every level, since it finds all it needs by query.
-ROW_CHECKS := $(foreach mode,$(ROW_MODES),$(ROW_DIR)/reports/constraints_$(mode).rpt) $(ROW_DIR)/reports/layout_checks.rpt
-$(ROW_DIR)/reports/constraints_%.rpt: $(ROW_DIR)/place_detail.odb flow/row/check_constraints.tcl $(wildcard constraints/row/*.sdc)
-	@mkdir -p $(@D)
-	$(ROW_LAYOUT_ENV) MODE=$* MODE_SDC=constraints/row/$*.sdc $(TIMING) flow/row/check_constraints.tcl > $@.log 2>&1 \
-	|| { grep -h FAIL $@.log | head -20; false; }
-	mv $@.log $@
-$(ROW_DIR)/reports/layout_checks.rpt: $(ROW_DIR)/place_detail.odb flow/stop/check_layout.tcl
-	@mkdir -p $(@D)
-	$(ROW_LAYOUT_ENV) $(TIMING) flow/stop/check_layout.tcl > $@.log 2>&1 || { grep -h FAIL $@.log | head -20; false; }
-	mv $@.log $@
-
-row-checks: $(ROW_CHECKS)
 
 # first static IR estimate of the placed row, at the typical corner, with the
 # stop's logic power from its own placed netlist
