@@ -137,11 +137,17 @@ $(REV2_ROW)/reports/clock_final.txt: $(REV2_ROW)/eco.odb flow/row/report_clock.t
 
 # Picture of the change around the APB registers for the run record
 .PHONY: rev2-picture
-rev2-picture: runs/rev2-change.png
-runs/rev2-change.png: $(REV2_ROW)/eco.odb flow/rev2/picture_mark.tcl flow/rev2/picture_draw.tcl
+rev2-picture: runs/rev2-change.png runs/rev2-row.png
+
+# the change in the strip, and the whole row with wider marks
+runs/rev2-change.png: REV2_PICTURE = 0.08 0.1 0.03 165 0 212 24
+runs/rev2-row.png: REV2_PICTURE = 0.6 1.5 0.25 0 0 600 167.4
+runs/rev2-change.png runs/rev2-row.png: $(REV2_ROW)/eco.odb flow/rev2/picture_mark.tcl flow/rev2/picture_draw.tcl
 	$(ROW_BACK_ENV) PICTURE_DEF=$(REV2_ROW)/eco.def ECO_REPORT=$(REV2_REPORT) PICTURE_MARKED=$(REV2_ROW)/picture.def \
-	    PICTURE_MARK='spare_6_*' $(TIMING) flow/rev2/picture_mark.tcl > $(REV2_ROW)/picture.log 2>&1 || (tail -5 $(REV2_ROW)/picture.log; exit 1)
-	$(ROW_BACK_ENV) PICTURE_MARKED=$(REV2_ROW)/picture.def PICTURE=$@ PICTURE_RESOLUTION=0.03 PICTURE_AREA='165 0 212 24' \
+	    PICTURE_WIDEN=$(word 1,$(REV2_PICTURE)) PICTURE_MARGIN=$(word 2,$(REV2_PICTURE)) \
+	    $(TIMING) flow/rev2/picture_mark.tcl > $(REV2_ROW)/picture.log 2>&1 || (tail -5 $(REV2_ROW)/picture.log; exit 1)
+	$(ROW_BACK_ENV) PICTURE_MARKED=$(REV2_ROW)/picture.def PICTURE=$@ PICTURE_RESOLUTION=$(word 3,$(REV2_PICTURE)) \
+	    PICTURE_AREA='$(wordlist 4,7,$(REV2_PICTURE))' \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit flow/rev2/picture_draw.tcl >> $(REV2_ROW)/picture.log 2>&1 \
 	    || (tail -5 $(REV2_ROW)/picture.log; exit 1)
 	grep "^Picture" $(REV2_ROW)/picture.log
