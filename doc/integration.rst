@@ -265,35 +265,47 @@ Hand-off
 afresh from the final layouts, after the ECO stage, and the sign-off run of
 each level.
 
-============================================ ==================================
-file (row; the stop's are alike)             contents
-============================================ ==================================
-``ring_row.gds``                             the routed layout, with the stop
-                                             placed eight times
-``ring_row.lef``                             abstract: signal pins on their
-                                             edges and layers, obstructions on
-                                             M1 to M7 over the die, supply pins
-                                             with the M8 and M9 straps and the
-                                             bump sites
-``ring_row_{slow,typical,fast}.lib``         Liberty at SS, TT and FF,
-                                             functional mode, guarded
-``ring_row_{shift,capture}_{slow,fast}.lib`` Liberty of scan shift and scan
-                                             capture at SS and FF, guarded
-``ring_row.v``                               the final netlist
-``ring_row_{SS,TT,FF}.spef``                 parasitics of the final layout
-``ring_row_{func,mbist,shift,capture}.sdc``  one self-contained SDC a mode
-``ring_row.scan_chains.txt``                 chain order, in the format above
-``manifest.txt``                             MD5 and size of every file, the
-                                             commit and the sign-off runs that
-                                             made them
-============================================ ==================================
+========================================================== ==================================
+file (row; the stop's are alike)                           contents
+========================================================== ==================================
+``ring_row.gds``                                           the routed layout, with the stop
+                                                           placed eight times
+``ring_row.lef``                                           abstract: signal pins on their
+                                                           edges and layers, obstructions on
+                                                           M1 to M7 over the die, supply pins
+                                                           with the M8 and M9 straps and the
+                                                           bump sites
+``ring_row_{slow,typical,fast}.lib``                       Liberty at SS, TT and FF,
+                                                           functional mode, guarded
+``ring_row_{shift,capture}_{slow,fast}.lib``               Liberty of scan shift and scan
+                                                           capture at SS and FF, guarded
+``ring_row.v``                                             the final netlist
+``ring_row_{SS,TT,FF}.spef``                               parasitics of the final layout
+``ring_row_{func,mbist,shift,capture}_{SS,TT,FF}.sdc``     one self-contained SDC a mode
+                                                           and corner
+``ring_row.scan_chains.txt``                               chain order, in the format above
+``manifest.txt``                                           MD5 and size of every file, the
+                                                           commit and the sign-off runs that
+                                                           made them
+========================================================== ==================================
 
 Each SDC holds the clocks, uncertainty, derates, case analysis and port
 delays as plain numbers, with ``-reference_pin`` on a register clock pin,
 and every exception with its reason. It needs no script of the project's.
-Each one is read again in a fresh timer session with only the netlist,
-Liberty and SPEF, and its slack is recorded beside sign-off's in
-``check/sdc_check.txt``. The scan shift simulation of the handed-off
+The reference pin is the register nearest the mean clock arrival at the
+file's own corner, which is the one that sign-off picks when it times that
+corner, so the chip must load the SDC of the corner it times. Written once
+for all three corners, with one pin chosen to serve them all, the SDC gave
+the stop's hold at FF as -0.1 ps against sign-off's +0.2 ps at
+``west_express_flit[374]`` (release 1.2 and 1.3 builds), because that pin's
+clock arrives 0.3 ps earlier at FF than the one that sign-off picked there.
+It also left the row's slacks up to 1.5 ps optimistic. With one SDC a
+corner, the re-read of the release 1.3 build's stop and row gives sign-off's
+worst setup and hold slack in every mode at SS and FF.
+
+Each SDC is read again in a fresh timer session with only the netlist,
+Liberty and SPEF, at SS and FF, and its slack is recorded beside sign-off's
+in ``check/sdc_check.txt``. The scan shift simulation of the handed-off
 netlists checks both chain files.
 
 Metal-only changes
@@ -374,11 +386,11 @@ We give a view per mode rather than one view with the arcs of all three.
 Liberty has no mode on an arc that every timer honours, and arcs of several
 modes on one pin would be timed as the worst of them, so the chip could not
 time its functional paths apart from its scan paths. The chip loads the view
-of the mode it times, as it loads the row's SDC for that mode. The shift and
-capture views also carry arcs on the functional ports, because the kit's
-scan flop has no condition on its data arcs. Those arcs match the functional
-ones, since the clock trees are the same. In capture, ``scan_en`` has setup
-and hold arcs against ``clk``.
+of the mode it times, as it loads the row's SDC for that mode and corner.
+The shift and capture views also carry arcs on the functional ports,
+because the kit's scan flop has no condition on its data arcs. Those arcs
+match the functional ones, since the clock trees are the same. In capture,
+``scan_en`` has setup and hold arcs against ``clk``.
 
 Every arc of a view is at least as pessimistic as flat timing of the row at
 its port. The views as written were up to 22 ps optimistic against flat

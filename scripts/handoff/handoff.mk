@@ -36,7 +36,8 @@ HANDOFF_ROW_LIBS_FF := $(call handoff_cell_libs,$(ROW_CELL_LIBS),FF) $(HANDOFF_M
 handoff_files = $(HANDOFF_DIR)/$(1)/$(2).gds $(HANDOFF_DIR)/$(1)/$(2).lef \
 	$(foreach corner,slow typical fast,$(HANDOFF_DIR)/$(1)/$(2)_$(corner).lib) \
 	$(HANDOFF_DIR)/$(1)/$(2).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/$(2).scan_chains.txt
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(mode)_$(corner).sdc)) \
+	$(HANDOFF_DIR)/$(1)/$(2).scan_chains.txt
 # the row's scan shift and capture views, at SS and FF
 HANDOFF_ROW_SCAN_LIBS := $(foreach mode,shift capture,$(foreach corner,slow fast,$(HANDOFF_DIR)/row/ring_row_$(mode)_$(corner).lib))
 HANDOFF_FILES := $(call handoff_files,stop,ring_stop) $(call handoff_files,row,ring_row) $(HANDOFF_ROW_SCAN_LIBS)
@@ -97,21 +98,21 @@ $(HANDOFF_CHECK_DIR)/scan_row.txt: $(HANDOFF_DIR)/row/ring_row.scan_chains.txt $
 	mv $@.log $@
 	tail -1 $@
 
-# Integration SDC: one session a level and mode, on the sign-off run's layout
-# and parasitics with all three corners loaded
-handoff_sdc_env = HANDOFF_TOP=$(2) HANDOFF_RUN=$(3) HANDOFF_MODE=$(4) HANDOFF_SDC=constraints/$(1)/$(4).sdc \
-	HANDOFF_OUTPUT=$@ HANDOFF_ENDPOINTS=$(HANDOFF_CHECK_DIR)/$(1)_$(4).unconstrained \
-	HANDOFF_LIBS_SS="$(5)" HANDOFF_LIBS_TT="$(6)" HANDOFF_LIBS_FF="$(7)"
+# Integration SDC: one session a level, mode and corner, on the sign-off run's
+# layout and the corner's parasitics, like sign-off's own session for the corner
+handoff_parts = $(subst _, ,$(notdir $(basename $(1))))
+handoff_sdc_env = HANDOFF_TOP=$(2) HANDOFF_RUN=$(3) HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) HANDOFF_SDC=constraints/$(1)/$(4).sdc \
+	HANDOFF_OUTPUT=$@ HANDOFF_ENDPOINTS=$(HANDOFF_CHECK_DIR)/$(1)_$(4)_$(5).unconstrained HANDOFF_LIBS="$(6)"
 $(HANDOFF_DIR)/stop/ring_stop_%.sdc: scripts/handoff/write_sdc.tcl $(wildcard constraints/stop/*.sdc) | $(HANDOFF_CHECK_DIR)
 	@mkdir -p $(@D)
-	$(call handoff_sdc_env,stop,ring_stop,$(HANDOFF_STOP_RUN),$*,$(HANDOFF_STOP_LIBS_SS),$(HANDOFF_STOP_LIBS_TT),$(HANDOFF_STOP_LIBS_FF)) \
+	$(call handoff_sdc_env,stop,ring_stop,$(HANDOFF_STOP_RUN),$(word 3,$(call handoff_parts,$@)),$(word 4,$(call handoff_parts,$@)),$(HANDOFF_STOP_LIBS_$(word 4,$(call handoff_parts,$@)))) \
 	    openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_sdc.tcl > $(HANDOFF_CHECK_DIR)/write_stop_$*.log 2>&1 \
 	    || { grep -v 'STA-1212\|STA-1111\|STA-1140' $(HANDOFF_CHECK_DIR)/write_stop_$*.log | tail -5; false; }
 	grep -h '^Source SDC\|^Wrote' $(HANDOFF_CHECK_DIR)/write_stop_$*.log
 $(HANDOFF_DIR)/row/ring_row_%.sdc: scripts/handoff/write_sdc.tcl $(wildcard constraints/row/*.sdc) \
 		$(foreach corner,slow typical fast,$(HANDOFF_DIR)/stop/ring_stop_$(corner).lib) | $(HANDOFF_CHECK_DIR)
 	@mkdir -p $(@D)
-	$(call handoff_sdc_env,row,ring_row,$(HANDOFF_ROW_RUN),$*,$(HANDOFF_ROW_LIBS_SS),$(HANDOFF_ROW_LIBS_TT),$(HANDOFF_ROW_LIBS_FF)) \
+	$(call handoff_sdc_env,row,ring_row,$(HANDOFF_ROW_RUN),$(word 3,$(call handoff_parts,$@)),$(word 4,$(call handoff_parts,$@)),$(HANDOFF_ROW_LIBS_$(word 4,$(call handoff_parts,$@)))) \
 	    openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_sdc.tcl > $(HANDOFF_CHECK_DIR)/write_row_$*.log 2>&1 \
 	    || { grep -v 'STA-1212\|STA-1111\|STA-1140' $(HANDOFF_CHECK_DIR)/write_row_$*.log | tail -5; false; }
 	grep -h '^Source SDC\|^Wrote' $(HANDOFF_CHECK_DIR)/write_row_$*.log
@@ -124,21 +125,20 @@ $(HANDOFF_CHECK_DIR)/sdc_check.txt: $(HANDOFF_CHECKS) scripts/handoff/sdc_table.
 	    --run row=$(HANDOFF_ROW_RUN)/report.json $(HANDOFF_CHECKS)
 
 handoff_check_env = HANDOFF_TOP=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(2).v \
-	HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(2)_$(4).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(2)_$(3).sdc \
-	HANDOFF_ENDPOINTS=$(HANDOFF_CHECK_DIR)/$(1)_$(3).unconstrained HANDOFF_LIBS="$(5)"
-handoff_check_parts = $(subst _, ,$(notdir $(basename $(1))))
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(2)_$(4).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(2)_$(3)_$(4).sdc \
+	HANDOFF_ENDPOINTS=$(HANDOFF_CHECK_DIR)/$(1)_$(3)_$(4).unconstrained HANDOFF_LIBS="$(5)"
 
 # A failed check leaves its log, which the table reads and reports.
-$(HANDOFF_CHECK_DIR)/stop_%.log: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/stop/ring_stop_$(mode).sdc) \
+$(HANDOFF_CHECK_DIR)/stop_%.log: $(HANDOFF_DIR)/stop/ring_stop_%.sdc \
 		$(HANDOFF_DIR)/stop/ring_stop.v $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_DIR)/stop/ring_stop_$(corner).spef) \
 		scripts/handoff/check_sdc.tcl
-	-$(call handoff_check_env,stop,ring_stop,$(word 2,$(call handoff_check_parts,$@)),$(word 3,$(call handoff_check_parts,$@)),$(HANDOFF_STOP_LIBS_$(word 3,$(call handoff_check_parts,$@)))) \
+	-$(call handoff_check_env,stop,ring_stop,$(word 2,$(call handoff_parts,$@)),$(word 3,$(call handoff_parts,$@)),$(HANDOFF_STOP_LIBS_$(word 3,$(call handoff_parts,$@)))) \
 	    sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/check_sdc.tcl > $@ 2>&1
 	@grep -h '^CHECK' $@ || echo "CHECK stop $*: no verdict"
-$(HANDOFF_CHECK_DIR)/row_%.log: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/row/ring_row_$(mode).sdc) \
+$(HANDOFF_CHECK_DIR)/row_%.log: $(HANDOFF_DIR)/row/ring_row_%.sdc \
 		$(HANDOFF_DIR)/row/ring_row.v $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_DIR)/row/ring_row_$(corner).spef) \
 		scripts/handoff/check_sdc.tcl
-	-$(call handoff_check_env,row,ring_row,$(word 2,$(call handoff_check_parts,$@)),$(word 3,$(call handoff_check_parts,$@)),$(HANDOFF_ROW_LIBS_$(word 3,$(call handoff_check_parts,$@)))) \
+	-$(call handoff_check_env,row,ring_row,$(word 2,$(call handoff_parts,$@)),$(word 3,$(call handoff_parts,$@)),$(HANDOFF_ROW_LIBS_$(word 3,$(call handoff_parts,$@)))) \
 	    sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/check_sdc.tcl > $@ 2>&1
 	@grep -h '^CHECK' $@ || echo "CHECK row $*: no verdict"
 

@@ -1,12 +1,12 @@
-# Integration SDC of one level and mode, written from the final layout with plain numbers and names
+# Integration SDC of one level, mode and corner, written from the final layout with plain numbers and names
 
 set top $::env(HANDOFF_TOP)
 set run $::env(HANDOFF_RUN)
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set source_sdc $::env(HANDOFF_SDC)
 set output $::env(HANDOFF_OUTPUT)
 set endpoints_file $::env(HANDOFF_ENDPOINTS)
-set corners {SS TT FF}
 set own_script [file normalize [info script]]
 
 proc fail {message} {
@@ -16,10 +16,9 @@ proc fail {message} {
 
 # inputs
 set database $run/layout/final.odb
-set inputs [list $database $source_sdc]
-foreach corner $corners {
-    lappend inputs $run/parasitics/$corner.spef {*}$::env(HANDOFF_LIBS_$corner)
-}
+set spef $run/parasitics/$corner.spef
+set libraries $::env(HANDOFF_LIBS)
+set inputs [list $database $source_sdc $spef {*}$libraries]
 foreach file $inputs {
     if {![file readable $file] || [file size $file] == 0} { fail "missing or empty input $file" }
 }
@@ -121,17 +120,15 @@ proc wrap {command} {
 proc ::sta::sdc_filename {} { return SDC }
 proc ::sta::sdc_file_line {} { return 1 }
 
-# Layout, three corners
-# All three corners stand in one session, so that at_mean_arrival picks for
-# each port the register nearest the mean clock arrival at every corner, as the
-# written -reference_pin must serve them all.
+# Layout, one corner
+# The session holds the one corner that the file is for, as sign-off's session
+# for that corner does, so that at_mean_arrival picks the same register for
+# -reference_pin. A pin picked over all three corners at once sat 0.3 ps early
+# at FF, and the re-read lost that much of the stop's hold at its input ports.
 suppress_message STA 1212
-define_corners {*}$corners
-foreach corner $corners {
-    foreach file $::env(HANDOFF_LIBS_$corner) { read_liberty -corner $corner $file }
-}
+foreach file $libraries { read_liberty $file }
 read_db $database
-foreach corner $corners { read_spef -corner $corner $run/parasitics/$corner.spef }
+read_spef $spef
 
 # Mode constraints, as sign-off reads them
 foreach command [concat $commented $named] { wrap $command }
@@ -142,7 +139,7 @@ foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $c
 set_operating_conditions -analysis_type on_chip_variation
 
 # The SDC's arrival queries keep each net's reduced model, which its later set_load does not reach.
-foreach corner $corners { read_spef -corner $corner $run/parasitics/$corner.spef }
+read_spef $spef
 
 # Endpoints left unconstrained by the source SDC, for the check of the written one
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
@@ -191,11 +188,12 @@ proc wrap_comment {text} {
 }
 
 set written [list \
-    "# $top, $mode mode: integration constraints written by scripts/handoff/write_sdc.tcl" \
+    "# $top, $mode mode, $corner corner: integration constraints written by scripts/handoff/write_sdc.tcl" \
     "# from $source_sdc on the final layout ([file tail $run]); do not edit." \
     "# Times are in ps and capacitances in fF, the units of the kit's Liberty." \
     "# Clocks are propagated, and port delays count from the register clock pin named" \
-    "# by -reference_pin, which stands near the mean clock arrival at every corner." \
+    "# by -reference_pin, which stands near the mean clock arrival at $corner. Use this file" \
+    "# at $corner only, since each corner has its own reference pin." \
     ""]
 set missing {}
 set seen {}
