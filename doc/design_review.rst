@@ -11,8 +11,9 @@ H1 to H5 in preparing the hand-off to the chip. Rows O1 to O3 come from the
 review of the row's outline on the bump pitch, and F1 to F4 from the review
 of release 1.0. Rows L1 and L2 come from the review of release 1.1, P1
 to P5 from the review of the plan for spare cells and the metal revision of
-release 1.2, and E1 to E5 from the review of the plan for revision 2, the
-metal-only change of release 1.3. No requirement was eased.
+release 1.2, E1 to E5 from the review of the plan for revision 2, the
+metal-only change of release 1.3, and G1 to G3 from the review of release
+1.2. No requirement was eased.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -519,3 +520,38 @@ Testbench runs are named by their ``+test=`` argument.
        the changed nets are routed, and a goal bounds ``nets_rerouted`` at
        the 17 nets that the change names.
      - sign-off's frozen figures of revision 2 and its flat timing
+   * - G1
+     - The stop's hold at FF is +0.2 ps in sign-off and -0.1 ps when the
+       hand-off SDC is read again with the handed-off netlist, Liberty and
+       SPEF, so a chip timing the stop from its hand-off set gets a miss
+       that sign-off does not report. The SDC was written once for all
+       three corners, and its port delays count from the register nearest
+       the mean clock arrival of that session, whose clock comes 0.3 ps
+       earlier at FF than the register that sign-off picks there.
+     - medium
+     - The hand-off set has one SDC a mode and corner, each written in a
+       session of that corner alone, as sign-off times it. The integration
+       notes say that the chip loads the SDC of the corner it times.
+     - the hand-off SDC check (``check/sdc_check.txt``), equal to sign-off's
+       slack at SS and FF in every mode of both levels
+   * - G2
+     - ``make row-checks`` fails on the timer's model warnings (STA-3793)
+       on the 1.1 and 1.2 layouts, and neither CI nor ``make signoff`` runs
+       it, so it checks nothing that anyone reads.
+     - low
+     - Removed. Its constraint check and its macro and supply check on the
+       placed row are sign-off's sdc, constrained, macros and grid checks,
+       which the early run on the placed row and the whole run make.
+     - ``make row-early-placed`` and the row's whole sign-off run
+   * - G3
+     - The README's IR at 1.25 times the larger workload took both levels'
+       MBIST windows (1.34%), but at the row the traffic window is the
+       larger, so the figure is 1.25 x (0.297% + 0.84%) = 1.42%. The row's
+       traffic-window drop also rose from 0.771% in release 1.1 to 0.84%
+       with 0.5% more power, and no record said why.
+     - low
+     - The README and the specification give the 1.25 times figure from the
+       larger workload of each level. The cause of the rise is found and
+       recorded: hold repair upsized the tile input buffers under the top
+       VSS rail over stop 7, which is fed from its ends alone.
+     - the whole runs and ``make row-traffic``, in the release 1.3 record

@@ -691,16 +691,31 @@ so that no macro counts twice. The SRAM wrapper gates ``rclk`` and ``wclk``
 with the read and write enables, so an idle macro draws no access power.
 MBIST does one operation per cycle, about 2.9 mW per macro and 137 mW for the
 48. Traffic can reach both operations per cycle in a busy buffer, but
-across a whole stop MBIST is the larger workload: in the release run
-(release-1.1) the stop drew 27.2 mW with 0.297% drop under MBIST against
-20.4 mW and 0.227% under uniform traffic, and the row 223.1 mW with 0.770%
-under MBIST, so the sum at 1.25 times is 1.33% against 3%. All macro
+across a whole stop MBIST is the larger workload. In the released layouts
+(release 1.2, unchanged by revision 2) the stop drew 27.2 mW with 0.297%
+drop under MBIST against 20.4 mW and 0.23% under uniform traffic. At the row
+the traffic window is the larger, 227.3 mW and 0.84% against 224.4 mW and
+0.773% under MBIST, because the row's own logic is busier under traffic
+while each stop counts at its MBIST power in both. The larger workload of
+each level gives 1.25 x (0.297% + 0.84%) = 1.42% against 3%. All macro
 figures rest on a typical-only Liberty and are estimates.
 
-Both levels' sign-off therefore takes its power from the MBIST window of the
-testbench (``test=mbist``, from ``mbist_start_ns`` to ``mbist_end_ns``), and
-the row counts each stop at its MBIST power. The uniform-traffic window is a
-run of its own::
+The row's traffic-window drop rose from 0.771% in release 1.1 to 0.84% with
+0.5% more power. Its worst node moved from stop 3 to the VSS rail along the
+die's top edge above stop 7, at the tile input buffer ``input2513`` (551.2,
+167.4 um). The row's hold repair upsized the tile input buffers over stops 4
+to 7 to BUFx4 in release 1.2, where release 1.1's had upsized those over
+stops 0 to 3, so that rail carries 31 BUFx4 of its 54 buffers and 10.2 uW
+against 7.8 uW. The drop along the rail shows it fed from its ends alone, so
+those few microwatts raise its drop from 4.96 to 5.90 mV. Setting those buffers back to their release
+1.1 power in a trial solve of the same grid put the worst node back at stop
+3 (0.774%).
+
+Both levels' whole sign-off runs take their power from the MBIST window of
+the testbench (``test=mbist``, from ``mbist_start_ns`` to ``mbist_end_ns``),
+and the row counts each stop at its MBIST power. The uniform-traffic window
+is a run of its own at each level (``make stop-traffic row-traffic``),
+judged against the same limit::
 
    signoff run signoff/row.toml --only power,ir -D power_workload=test=workload \
        -D power_from=uniform_traffic_start_ns -D power_to=uniform_traffic_end_ns
