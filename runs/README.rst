@@ -21,6 +21,7 @@ run                                  commit  stage reached WNS   TNS   hold over
 `release-1 <release-1.rst>`_         eced485 SIGNOFF PASS  19.3  0     15.0 0        0   2,846.9
 `release-1.1 <release-1.1.rst>`_     0cd2cd1 SIGNOFF PASS  19.3  0     13.5 0        0   2,723.2
 `release-1.2 <release-1.2.rst>`_     dbb0e83 SIGNOFF PASS  55.4  0     10.1 0        0   2,762.0
+`release-1.3 <release-1.3.rst>`_     93d7dc4 SIGNOFF PASS  55.4  0     10.1 0        0   2,762.0
 ==================================== ======= ============= ===== ===== ==== ======== === ==========
 
 The release-1, release-1.1 and release-1.2 lines are each one make signoff
@@ -29,5 +30,8 @@ slack is the row's. Release 1.1 is the row on the bump pitch (600 um wide),
 and release 1.2 adds spare cells, the IDCODE revision cells, guarded row
 views and an ECO stage that repairs only sign-off's misses. Its record also
 covers the trial of the same layouts (commit 6344295), which recorded
-``runs/signoff.csv`` and the base-layer digests. The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
+``runs/signoff.csv`` and the base-layer digests. Release 1.3 is revision 2
+of the row, made with spare cells and metal alone on release 1.2's row,
+whose base its run rebuilds with equal digests. Its line gives revision 2's
+row. The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
 its slack is the row's.
