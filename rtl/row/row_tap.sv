@@ -70,12 +70,12 @@ module row_tap (
   logic        status_busy;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Version 1, one revision cell per bit
-  revision_bit #(.TieHigh(1'b1)) u_revision_0 (
+  // Version 2, one revision cell per bit
+  revision_bit #(.TieHigh(1'b0)) u_revision_0 (
     .value (version[0])
   );
 
-  revision_bit #(.TieHigh(1'b0)) u_revision_1 (
+  revision_bit #(.TieHigh(1'b1)) u_revision_1 (
     .value (version[1])
   );
 
