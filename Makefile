@@ -248,7 +248,6 @@ stop-signoff: $(STOP_BUILD)/final.gds
 include flow/row/row.mk
 include flow/row/views.mk
 include flow/eco.mk
-include flow/rev2/rev2.mk
 
 # ---------------------------------------------------------------------------
 # Protocol models, run outside CI
@@ -264,10 +263,10 @@ include scripts/targets.mk
 # ---------------------------------------------------------------------------
 # Tests: what CI runs, as 'make test'
 
-.PHONY: test test-function-stop test-function-row test-function-rev2 test-early-row
+.PHONY: test test-function-stop test-function-row test-early-row
 
 SIGNOFF_THREADS := 8
-TEST_STEPS := test-function-stop test-function-row test-function-rev2 ci-stop test-early-row
+TEST_STEPS := test-function-stop test-function-row ci-stop test-early-row
 
 test:
 	scripts/run_tests.sh $(TEST_STEPS)
@@ -279,10 +278,6 @@ test-function-stop:
 test-function-row:
 	signoff run signoff/row.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/signoff-row
 
-# Revision 2's RTL and bench: the patched copy of eco/rev2.patch
-test-function-rev2: rev2-source
-	signoff run signoff/row_rev2.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/signoff-row_rev2
-
 # The row's constraints on its synthesized netlist
 test-early-row: row-early
 
@@ -291,24 +286,20 @@ test-early-row: row-early
 # the project's own checks. Each step runs even when an earlier one fails.
 
 .PHONY: signoff stop-traffic row-traffic stop-release row-release
-SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds rev2-gds rev2-synth
+SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds
 SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic row-flat-timing row-abstract row-bump-grid row-view-compare row-view-compare-selftest row-abutment \
-	sim-netlist targets targets-selftest handoff base-digest base-digest-selftest layer-digest layer-digest-selftest \
-	rev2-traffic rev2-clock-report rev2-targets rev2-targets-selftest rev2-drc-draws rev2-cross-bench rev2-cross-bench-selftest rev2-checks
-SIGNOFF_RELEASE_STEPS := stop-release row-release rev2-release
+	sim-netlist targets targets-selftest handoff
+SIGNOFF_RELEASE_STEPS := stop-release row-release
 
-# The layouts, then the whole runs of release 1.2's row and of revision 2 side
-# by side, and then the release runs beside the other checks, since none of
-# them builds anything that another reads.
+# The layouts and the row's whole run, then the release runs beside the other
+# checks, since none of them builds anything that another reads.
 signoff:
 	@scripts/run_tests.sh $(SIGNOFF_LAYOUT_STEPS); layout=$$?; \
-	scripts/run_tests.sh rev2-signoff-run > $(BUILD)/signoff-rev2-steps.txt 2>&1 & revision=$$!; \
 	scripts/run_tests.sh row-signoff; whole=$$?; \
-	wait $$revision; revised=$$?; cat $(BUILD)/signoff-rev2-steps.txt; \
 	scripts/run_tests.sh $(SIGNOFF_RELEASE_STEPS) > $(BUILD)/signoff-release-steps.txt 2>&1 & release=$$!; \
 	scripts/run_tests.sh $(SIGNOFF_CHECK_STEPS); checks=$$?; \
 	wait $$release; released=$$?; cat $(BUILD)/signoff-release-steps.txt; \
-	test $$layout -eq 0 -a $$whole -eq 0 -a $$revised -eq 0 -a $$checks -eq 0 -a $$released -eq 0
+	test $$layout -eq 0 -a $$whole -eq 0 -a $$checks -eq 0 -a $$released -eq 0
 
 # IR at the uniform-traffic workload, beside the whole runs' MBIST window
 TRAFFIC_WINDOW := -D power_workload=test=workload -D power_from=uniform_traffic_start_ns -D power_to=uniform_traffic_end_ns

@@ -2,7 +2,7 @@
 # with their guard, their comparison with flat timing, and a trial of two abutted rows
 
 # The routed row that the views are written from (its eco.odb and bumps.toml),
-# and their folder. Revision 2 sets both for its own row (flow/rev2/rev2.mk).
+# and their folder
 ROW_VIEWS_STAGE ?= $(ROW_DIR)
 ROW_VIEWS ?= $(ROW_VIEWS_STAGE)/views
 ROW_VIEW_CORNERS := slow typical fast

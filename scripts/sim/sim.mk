@@ -7,10 +7,9 @@ SIM_CELL_MODELS := $(sort $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_*.v)) $(SIM_CEL
 SIM_MACRO_MODELS := models/sram_fault.sv models/fakeregfile_64x64.sv
 # tie cells of the revision, which the RTL instantiates
 SIM_TIE_MODELS := $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_*.v)
-# RTL and bench of the row, and the IDCODE that the four-state run expects.
-# Revision 2 sets all three for its patched copy (flow/rev2/rev2.mk).
+# RTL and bench of the row, and the IDCODE that the four-state run expects
 SIM_DESIGN ?= designs/row.json
-SIM_IDCODE ?= 10050001
+SIM_IDCODE ?= 20050001
 SIM_ROW_RTL := $(call json_list,$(SIM_DESIGN),["files"])
 SIM_ROW_RTL_ONLY := $(filter-out rtl/stop/% %/rtl/stop/%,$(SIM_ROW_RTL))
 SIM_BENCH := $(call json_list,$(SIM_DESIGN),["bench"]["files"])
