@@ -4,11 +4,20 @@ TARGETS_BUILD := $(BUILD)/targets
 TARGETS_SCRIPT := python3 scripts/targets.py
 TARGETS_SELFTEST := $(TARGETS_BUILD)/selftest
 
-.PHONY: targets targets-selftest
+.PHONY: targets targets-selftest power-baseline
 
 targets:
 	@mkdir -p $(TARGETS_BUILD)
 	$(TARGETS_SCRIPT) | tee $(TARGETS_BUILD)/targets.rpt
+
+# Release 1.2's power by figure and by unit, the baseline of the power targets.
+# POWER_BUILD holds both levels' final layouts and their whole and traffic runs.
+POWER_BUILD := $(BUILD)
+POWER_SOURCE := the stop and row of release 1.2, whose layouts the clean run of commit 93d7dc4 rebuilt (run release-1.3)
+
+power-baseline:
+	python3 scripts/power_units.py --build $(POWER_BUILD) --source '$(POWER_SOURCE)' \
+	    --rst runs/power-baseline.rst --tsv runs/power-baseline.tsv
 
 # Each broken copy must fail on its own line for its own reason, and the
 # unbroken input must pass the same group, so that the failure is the break's.
