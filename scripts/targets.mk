@@ -21,6 +21,8 @@ power-baseline:
 
 # Each broken copy must fail on its own line for its own reason, and the
 # unbroken input must pass the same group, so that the failure is the break's.
+# Release 1.2's reports are the power baseline and fail its targets, so the
+# unbroken power run reads a baseline 25% higher, which they meet.
 targets-selftest:
 	rm -rf $(TARGETS_SELFTEST)
 	mkdir -p $(TARGETS_SELFTEST)
@@ -73,4 +75,20 @@ targets-selftest:
 	! $(TARGETS_SCRIPT) --only spares --input stop_def=$(TARGETS_SELFTEST)/stop_spare_used.def \
 	    > $(TARGETS_SELFTEST)/spares_used.txt
 	grep -E '^spare count, stop .*tie net spare_0_low reaches scan_lockup_0/D.* FAIL$$' $(TARGETS_SELFTEST)/spares_used.txt
+
+	$(TARGETS_SCRIPT) --write-broken baseline-raised $(TARGETS_SELFTEST)/power_baseline_raised.tsv
+	$(TARGETS_SCRIPT) --only power --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv \
+	    > $(TARGETS_SELFTEST)/power_good.txt
+	$(TARGETS_SCRIPT) --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv \
+	    --write-broken traffic-own-cell-high $(TARGETS_SELFTEST)/stop_traffic_own_cell_high.json
+	! $(TARGETS_SCRIPT) --only power --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv \
+	    --input stop_power_traffic=$(TARGETS_SELFTEST)/stop_traffic_own_cell_high.json > $(TARGETS_SELFTEST)/power_high.txt
+	grep -E '^own-cell power, stop, uniform traffic .* 95\.0% of the baseline .* FAIL$$' $(TARGETS_SELFTEST)/power_high.txt
+	grep -E '^total power, stop, uniform traffic .* PASS$$' $(TARGETS_SELFTEST)/power_high.txt
+
+	$(TARGETS_SCRIPT) --write-broken baseline-unparsed $(TARGETS_SELFTEST)/power_baseline_unparsed.tsv
+	! $(TARGETS_SCRIPT) --only power --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_unparsed.tsv \
+	    > $(TARGETS_SELFTEST)/power_unparsed.txt
+	grep -E "^own-cell power, stop, .*power_baseline_unparsed.tsv line [0-9]+ is not 'level window group name mW'.* FAIL$$" \
+	    $(TARGETS_SELFTEST)/power_unparsed.txt
 	@echo "TARGETS SELFTEST PASS"

@@ -31,6 +31,7 @@ INPUTS = {
     "stop_base_def": "build/stop/eco.def",
     "row_changes": "",
     "row_base_def": "build/row/eco.def",
+    "power_baseline": "runs/power-baseline.tsv",
 }
 
 # Limits
@@ -58,6 +59,12 @@ IR_MARGIN = 1.25
 IR_STOP_SHARE_PCT = 0.4
 IR_ROW_SHARE_PCT = 2.0
 WINDOW_TOLERANCE = 0.02
+# Release 1.4 must draw less than release 1.2, the power baseline: own
+# cells at least 10% less in the uniform-traffic window, and less in total in
+# both windows, at each level.
+OWN_CELL_CUT_PCT = 10.0
+BASELINE_WINDOWS = ("mbist", "uniform_traffic")
+BASELINE_GROUPS = ("figure", "unit", "part")
 STOP_CELLS_ESTIMATE = 22000
 STOP_CELLS_CEILING = 44000
 TOP_CELLS_ESTIMATE = 12000
@@ -122,8 +129,9 @@ def read_report(name):
         raise Missing(f"{INPUTS[name]} is not JSON ({error})")
 
 
-FIGURE_CHECKS = {"power_mw": "power", "workload_ns": "power", "ir_drop_pct": "ir", "utilisation_pct": "placement",
-                 "clock_latency_ns": "clocks", "clock_skew_ns": "clocks", "port_skew_ns": "clocks"}
+FIGURE_CHECKS = {"power_mw": "power", "macro_power_mw": "power", "workload_ns": "power", "ir_drop_pct": "ir",
+                 "utilisation_pct": "placement", "clock_latency_ns": "clocks", "clock_skew_ns": "clocks",
+                 "port_skew_ns": "clocks"}
 
 
 def figure(report, name, key):
@@ -669,6 +677,75 @@ def check_ir():
            f"{INPUTS['stop_signoff']}, {INPUTS['row_signoff']}", scaled <= IR_LIMIT_PCT)
 
 
+def read_baseline(name):
+    baseline = {}
+    header = False
+    for number, line in enumerate(read_text(name).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header:
+            if fields != ["level", "window", "group", "name", "mW"]:
+                raise Missing(f"{INPUTS[name]} line {number} is not the header 'level window group name mW'")
+            header = True
+            continue
+        try:
+            if len(fields) != 5 or fields[0] not in ("stop", "row") or fields[1] not in BASELINE_WINDOWS \
+                    or fields[2] not in BASELINE_GROUPS or not fields[3]:
+                raise ValueError
+            baseline[tuple(fields[:4])] = float(fields[4])
+        except ValueError:
+            raise Missing(f"{INPUTS[name]} line {number} is not 'level window group name mW': "
+                          f"{' '.join(line.split())[:60]}")
+    if not baseline:
+        raise Missing(f"{INPUTS[name]} holds no figure")
+    return baseline
+
+
+def baseline_figure(baseline, level, window, key):
+    if (level, window, "figure", key) not in baseline:
+        raise Missing(f"{INPUTS['power_baseline']} has no {key} of the {level} in the {window} window")
+    return baseline[(level, window, "figure", key)]
+
+
+def check_power():
+    for level in ("stop", "row"):
+        lines = (f"own-cell power, {level}, uniform traffic", f"total power, {level}, MBIST",
+                 f"total power, {level}, uniform traffic")
+        source = f"{INPUTS[level + '_signoff']}, {INPUTS[level + '_power_traffic']}, {INPUTS['power_baseline']}"
+        try:
+            baseline = read_baseline("power_baseline")
+            whole = read_report(f"{level}_signoff")
+            traffic = read_report(f"{level}_power_traffic")
+            power_run(level, None, "mbist", whole)
+            power_run(level, f"{level}_power_traffic", "uniform_traffic", whole)
+            runs = {"mbist": (whole, f"{level}_signoff"), "uniform_traffic": (traffic, f"{level}_power_traffic")}
+            measured = {window: (figure(report, name, "power_mw"), figure(report, name, "macro_power_mw"))
+                        for window, (report, name) in runs.items()}
+            base = {window: (baseline_figure(baseline, level, window, "power_mw"),
+                             baseline_figure(baseline, level, window, "own_cell_power_mw"))
+                    for window in BASELINE_WINDOWS}
+        except Missing as error:
+            for target in lines:
+                fail(target, "below the baseline", str(error), source)
+            continue
+
+        power, macro = measured["uniform_traffic"]
+        own = power - macro
+        ceiling = (1 - OWN_CELL_CUT_PCT / 100) * base["uniform_traffic"][1]
+        record(lines[0], f"<= {100 - OWN_CELL_CUT_PCT:.0f}% of the baseline's {base['uniform_traffic'][1]:.3f} "
+               f"= {ceiling:.3f} mW",
+               f"{own:.3f} mW ({power:.3f} less macro power {macro:.3f}), "
+               f"{100 * own / base['uniform_traffic'][1]:.1f}% of the baseline",
+               f"{INPUTS[level + '_power_traffic']}, {INPUTS['power_baseline']}", own <= ceiling)
+        for target, window, name in ((lines[1], "mbist", f"{level}_signoff"),
+                                     (lines[2], "uniform_traffic", f"{level}_power_traffic")):
+            power = measured[window][0]
+            limit = base[window][0]
+            record(target, f"< the baseline's {limit:.3f} mW", f"{power:.3f} mW, {power - limit:+.3f} mW",
+                   f"{INPUTS[name]}, {INPUTS['power_baseline']}", power < limit)
+
+
 def check_cells():
     for level, name, top, estimate, ceiling in (
             ("stop", "stop_synth", "ring_stop", STOP_CELLS_ESTIMATE, STOP_CELLS_CEILING),
@@ -1140,6 +1217,35 @@ def write_report_unparsed(path):
         out.write("pin\tspare_0_nand\tA\n")
 
 
+def write_baseline_raised(path):
+    # every figure of the baseline 25% higher, so that release 1.2's own
+    # reports meet each power target
+    baseline = read_baseline("power_baseline")
+    with open(path, "w") as out:
+        out.write("level\twindow\tgroup\tname\tmW\n")
+        for key, value in baseline.items():
+            out.write("\t".join(key) + f"\t{1.25 * value!r}\n")
+
+
+def write_traffic_own_cell_high(path):
+    # own cells at 95% of the baseline's in the uniform-traffic window, above
+    # the target, with the macros as they are, so the total stays below the
+    # baseline
+    baseline = read_baseline("power_baseline")
+    report = read_report("stop_power_traffic")
+    macro = figure(report, "stop_power_traffic", "macro_power_mw")
+    own = 0.95 * baseline_figure(baseline, "stop", "uniform_traffic", "own_cell_power_mw")
+    report["figures"]["power_mw"] = macro + own
+    with open(path, "w") as out:
+        json.dump(report, out)
+
+
+def write_baseline_unparsed(path):
+    with open(path, "w") as out:
+        out.write(read_text("power_baseline").rstrip("\n") + "\n")
+        out.write("stop\tuniform_traffic\tfigure\town_cell_power_mw\n")
+
+
 BREAKS = {"wide-channel": write_wide_channel, "all-slvt": write_all_slvt,
           "dense-stop": write_dense_stop,
           "row-spares-in-strip": write_row_spares_in_strip, "stop-spare-lost": write_stop_spare_lost,
@@ -1147,6 +1253,8 @@ BREAKS = {"wide-channel": write_wide_channel, "all-slvt": write_all_slvt,
           "rev2-spare-on-unnamed-net": write_spare_on_unnamed_net, "rev2-report-wrong-net": write_report_wrong_net,
           "rev2-report-unparsed": write_report_unparsed,
           "chains-without-counts": write_chains_without_counts,
+          "baseline-raised": write_baseline_raised, "traffic-own-cell-high": write_traffic_own_cell_high,
+          "baseline-unparsed": write_baseline_unparsed,
           "chains-without-pclk-lockups": write_chains_without_pclk_lockups}
 
 
@@ -1177,7 +1285,7 @@ def cached(function):
     return wrapper
 
 
-GROUPS = ("slvt", "utilisation", "channels", "pins", "chains", "ir", "cells", "clocks", "spares")
+GROUPS = ("slvt", "utilisation", "channels", "pins", "chains", "ir", "cells", "clocks", "spares", "power")
 
 
 def main():
@@ -1231,6 +1339,8 @@ def main():
         check_clocks()
     if "spares" in groups:
         check_spares()
+    if "power" in groups:
+        check_power()
 
     print_table()
     failures = sum(row[4] == "FAIL" for row in rows)
