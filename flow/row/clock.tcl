@@ -121,9 +121,27 @@ for {set stop 0} {$stop < $stop_count} {incr stop} {
     puts "Clock trunk: tap $stop holds [llength [[lindex $taps $stop] getITerms]] pins"
 }
 
+# clock gates
+# The tree builder builds behind a gate only when the gate's output is listed.
+# A register behind a gate on a tap belongs to that tap.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    lappend gated_nets [$gated getName]
+    set gate_name [string map {\\ ""} [$inst getName]]
+    if {![dict exists $tap_of $gate_name]} continue
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        dict set tap_of [string map {\\ ""} [[$iterm getInst] getName]] [dict get $tap_of $gate_name]
+    }
+}
+puts "Clock trunk: [llength $gated_nets] clock gates, their outputs built as trees of their own"
+
 # trees below the taps, and the pclk and tck trees
 set tree_nets [lmap net $taps { $net getName }]
 foreach port {pclk tck} { lappend tree_nets [[[$block findBTerm $port] getNet] getName] }
+lappend tree_nets {*}$gated_nets
 clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -sink_clustering_size 40 -buf_list $clock_buffers
 foreach flop $spare_flops { $flop setDoNotTouch 1 }
 
@@ -186,7 +204,7 @@ report_stage tree
 # Hold is repaired with scan_en free, so shift paths get their padding too.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

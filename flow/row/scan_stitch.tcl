@@ -26,7 +26,17 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set clock [[[$inst findITerm CLK] getNet] getName]
+    set clock [[$inst findITerm CLK] getNet]
+    # behind a clock gate, the gate's own clock
+    while 1 {
+        set gate {}
+        foreach term [$clock getITerms] {
+            if {[$term isOutputSignal] && [string match ICGx* [[[$term getInst] getMaster] getName]]} { set gate [$term getInst] }
+        }
+        if {$gate eq ""} break
+        set clock [[$gate findITerm CLK] getNet]
+    }
+    set clock [$clock getName]
     switch -- $clock {
         clk {
             if {$x < [$stop_west xMin]} {

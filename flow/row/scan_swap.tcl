@@ -39,3 +39,30 @@ if {[llength $unswapped]} {
     error "flops with no scan twin: [lrange $unswapped 0 9]"
 }
 puts "Scan swap: $swapped flops, [llength $kept] asynchronous-clear flops left off the chains"
+
+# Clock gates from synthesis come with their test input tied low. It goes onto
+# scan_en, so that shift clocks every flop behind a gate.
+set retied 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    set net [$test getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL"} { dict set ties [$net getName] $net }
+    $test disconnect
+    $test connect $scan_enable
+    incr retied
+}
+dict for {name net} $ties {
+    set loads 0
+    set drivers {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { lappend drivers [$term getInst] } else { incr loads }
+    }
+    if {$loads == 0} {
+        foreach driver $drivers { odb::dbInst_destroy $driver }
+        odb::dbNet_destroy $net
+    }
+}
+puts "Scan swap: $retied clock gates take scan_en"

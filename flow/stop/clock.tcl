@@ -59,7 +59,7 @@ report_stage tree
 # Hold is repaired with scan_en free, so shift paths get their padding too.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

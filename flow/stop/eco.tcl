@@ -61,6 +61,11 @@ foreach item [concat [failing_items hold] [failing_items hold_end]] {
     set mode [lindex $item 0]
     if {$mode ni $modes} { lappend modes $mode }
 }
+# Every mode is loaded, since ends that pass sign-off by less than the hold
+# floor are mended too (below).
+foreach mode {func mbist shift capture} {
+    if {$mode ni $modes} { lappend modes $mode }
+}
 set slew_margin 0
 set cap_margin 0
 if {[llength [failing_items slew]]} { set slew_margin 10 }
@@ -106,6 +111,25 @@ proc slack_lines {label} {
     return $lines
 }
 set slack_before [slack_lines signoff]
+
+# ends near the floor
+# Sign-off lists only the ends that fail. An end that passes it by less than
+# hold_floor at FF in this session joins them, taken 1 ps below this session's
+# figure, which lay within 0.7 ps of sign-off's.
+set listed [lmap item [failing_items hold_end] { lindex $item 5 0 }]
+set near 0
+foreach scene [sta::scenes] {
+    set scene_name [$scene name]
+    if {![regexp {^(func|mbist|shift|capture)_fast$} $scene_name -> mode]} continue
+    foreach path [find_timing_paths -path_delay min -scenes $scene_name -slack_max $hold_floor \
+            -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set end [get_full_name [get_property $path endpoint]]
+        set here [get_property $path slack]
+        dict lappend failing hold_end [list $mode FF [expr {($here - 1.0) / 1000.0}] 0 1 [list $end]]
+        if {$end ni $listed} { lappend listed $end; incr near }
+    }
+}
+puts "ECO: $near more ends pass sign-off by less than the hold floor of $hold_floor ps"
 
 proc worst_slack {side} {
     set worst 1e30

@@ -21,9 +21,22 @@ set tech [ord::get_db_tech]
 
 # global route
 global_route -verbose -congestion_report_file $reports/congestion.rpt
-save_stage route_global
 estimate_parasitics -global_routing
 report_stage global
+
+# input ports
+# Hold from registers is set aside for this one repair, so that only paths
+# from the inputs are padded to the port margin.
+set_false_path -hold -from [all_registers]
+global_route -start_incremental
+repair_timing -hold -hold_margin $port_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_ports.rpt
+check_placement
+unset_path_exceptions -hold -from [all_registers]
+save_stage route_global
+estimate_parasitics -global_routing
+report_stage ports
 
 # Detailed routing is only worth its time on a layout within 3% of the clock.
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

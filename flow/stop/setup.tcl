@@ -3,16 +3,15 @@
 set top ring_stop
 
 # floorplan
-# The core holds the routed content at 46%. The first outline was sized from
-# the scan netlist as (1.15 x 2,540 + 1,404) / 0.46 = 9,404 um2 and routed at
-# 47.3% (stop-full3); fitted again to 9,671 um2 it routed at 45.8% with 4,429
-# um2 of cells, taps and macros (release-1). The row's width of 600 um, on the
-# bump pitch, leaves 66.474 um a stop with its ring, so the core is 1,211
-# sites (65.394 um) wide and, for 4,429 / 0.46 = 9,628 um2, 546 rows
-# (147.42 um) tall. floorplan.tcl prints the scan netlist's figure again for
-# the netlist at hand.
+# The core holds the routed content at 46%. The row's width of 600 um, on the
+# bump pitch, leaves 66.474 um a stop with its ring, so the core is 1,211 sites
+# (65.394 um) wide. Release 1.2's stop routed 4,434 um2 of cells, taps and
+# macros in 546 rows. With clock gates in place of the enable multiplexers the
+# first gated build (147.42 um core) routed 4,241 um2, which at 46% takes
+# 9,220 um2, so 522 rows (140.94 um). floorplan.tcl prints the scan netlist's
+# figure again for the netlist at hand.
 set core_width 65.394
-set core_height 147.420
+set core_height 140.940
 set core_margin 0.540
 set site asap7sc7p5t
 set target_utilization 0.46
@@ -59,6 +58,18 @@ set m6_strap_offset 0.513
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# hold
+# Input ports lost up to 13 ps of hold at FF between the clock stage's estimate
+# and sign-off's extracted wires, and the ECO mends only ends that sign-off
+# fails. The route stage therefore repairs the inputs alone on the global
+# routes to this margin, which read about 3 ps worse than sign-off there.
+# A port margin in the clock stage instead padded every input and cost 194 um2.
+set hold_margin 10
+set port_hold_margin 3
+# The ECO mends every end below this at FF, so that sign-off's hold stays 2 ps
+# or more.
+set hold_floor 3.0
 
 # placement
 set place_density 0.60
