@@ -51,7 +51,11 @@ set strip [expr {ceil($strip_height / $y_step) * $y_step}]
 set north [snap $north_margin $row_height]
 set die_width $row_width
 set die_height [expr {$strip + $stop_height + $north}]
-initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+# The rows stop one row short of the top edge. A rail on the edge itself gets
+# no via up to the M5 straps, and in release 1.2 the top VSS rail over the
+# stops was fed from its ends alone.
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width [expr {$die_height - $row_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "Floorplan: die %.3f x %.3f um, stop %.3f x %.3f um, columns %.3f and %.3f, channel %.3f, strip %.3f, north margin %.3f" \
     $die_width $die_height $stop_width $stop_height $column $east_column $channel $strip $north]

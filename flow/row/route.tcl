@@ -33,7 +33,7 @@ report_stage global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 
 # Setup once more after hold. On one build the slew buffers of a counter path
 # to the east scan outputs left it 174 ps short, and the hold repair took back

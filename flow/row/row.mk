@@ -93,10 +93,12 @@ $(ROW_DIR)/pins.odb: $(ROW_DIR)/pins.stamp
 	grep "^Pins:" $(ROW_DIR)/pins.log
 
 $(ROW_DIR)/pdn.stamp: ROW_ALWAYS $(ROW_DIR)/pins.odb
-	$(call row_stamp,$(ROW_COMMON) flow/row/pdn.tcl $(ROW_DIR)/pins.odb)
+	$(call row_stamp,$(ROW_COMMON) flow/row/pdn.tcl flow/row/check_rails.tcl $(ROW_DIR)/pins.odb)
 $(ROW_DIR)/pdn.odb: $(ROW_DIR)/pdn.stamp
 	$(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/pdn.tcl > $(ROW_DIR)/pdn.log 2>&1 || (tail -20 $(ROW_DIR)/pdn.log; exit 1)
 	grep "^Grid:" $(ROW_DIR)/pdn.log
+	RAILS_DB=$@ $(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/check_rails.tcl > $(ROW_DIR)/rails.log 2>&1 || (grep "^Rails: FAIL" $(ROW_DIR)/rails.log; tail -2 $(ROW_DIR)/rails.log; exit 1)
+	grep "^Rails: PASS" $(ROW_DIR)/rails.log
 
 # bump feed points, for the IR analysis and sign-off's [power] sources
 $(ROW_DIR)/bumps.toml: $(ROW_DIR)/pdn.odb flow/row/bumps.tcl

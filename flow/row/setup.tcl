@@ -13,7 +13,11 @@ set stop_count 8
 set row_width 600.0
 set channel_width 6.0
 set strip_height 16.0
-set north_margin 1.62
+# The bump grid needs the row at least 166.0 um tall for seven pad rows (six
+# pitches of 25 um and a 16 um pad). The stop of 142.02 um leaves the strip
+# and stops 159.3 um, so the north band above the stops takes 7.02 um, which
+# makes the row 166.32 um tall.
+set north_margin 7.02
 set site asap7sc7p5t
 # The strip's top rail would lie on the stop's edge, so the row under each stop
 # is cut.
@@ -67,13 +71,19 @@ set m8_m9_cut_pitch 0.114
 # grid in both directions. Across, the VDD columns stand 12.5 um inside the
 # west edge and the VSS columns 12.5 um inside the east edge, so each pad lies
 # inside the row and the grid runs on unbroken across an abutment. Up, the
-# row is 167.4 um tall: bump rows at 8.7 um and every 25 um above it keep each
-# pad inside, and the grid's next rows (at -16.3 and 183.7 um) fall wholly
-# outside the row.
+# row is 166.32 um tall: bump rows at 8.16 um and every 25 um above it leave
+# 0.16 um between the outer pads and the row's edges, and the grid's next
+# rows (at -16.84 and 183.16 um) fall wholly outside the row.
 set bump_pitch 50.0
-set bump_offset {VDD {12.5 8.7} VSS {37.5 33.7}}
+set bump_offset {VDD {12.5 8.16} VSS {37.5 33.16}}
 set pad_size 16.0
 set feed_step 2.0
+
+# hold
+# Hold is repaired to the SDC's 8 ps uncertainty and this margin, which covers
+# the step from the global routes' estimate to sign-off's extracted wires.
+# Release 1.2 padded every end by 10 ps here, which took 5,209 hold buffers.
+set hold_margin 3
 
 # routing
 set signal_layers M2-M7
