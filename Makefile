@@ -259,6 +259,7 @@ include model/model.mk
 
 include scripts/sim/sim.mk
 include scripts/targets.mk
+include scripts/gates.mk
 
 # ---------------------------------------------------------------------------
 # Tests: what CI runs, as 'make test'
