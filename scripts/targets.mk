@@ -22,7 +22,9 @@ power-baseline:
 # Each broken copy must fail on its own line for its own reason, and the
 # unbroken input must pass the same group, so that the failure is the break's.
 # Release 1.2's reports are the power baseline and fail its targets, so the
-# unbroken power run reads a baseline 25% higher, which they meet.
+# unbroken power run reads a baseline 25% higher, which they meet. Release
+# 1.2's row stands exactly at its die-area limit (100,440 um2), so there the
+# unbroken area run fails that line and is judged by its height and width lines.
 targets-selftest:
 	rm -rf $(TARGETS_SELFTEST)
 	mkdir -p $(TARGETS_SELFTEST)
@@ -39,6 +41,16 @@ targets-selftest:
 	! $(TARGETS_SCRIPT) --only slvt --input stop_def=$(TARGETS_SELFTEST)/stop_all_slvt.def \
 	    > $(TARGETS_SELFTEST)/slvt_broken.txt
 	grep -E "^SLVT share of the row's cells .* FAIL$$" $(TARGETS_SELFTEST)/slvt_broken.txt
+
+	$(TARGETS_SCRIPT) --write-broken row-height-162 $(TARGETS_SELFTEST)/row_height_162.def
+	-$(TARGETS_SCRIPT) --only area > $(TARGETS_SELFTEST)/area_good.txt
+	grep -E '^row height for the bump grid .* PASS$$' $(TARGETS_SELFTEST)/area_good.txt
+	grep -E '^row width .* PASS$$' $(TARGETS_SELFTEST)/area_good.txt
+	! $(TARGETS_SCRIPT) --only area --input row_def=$(TARGETS_SELFTEST)/row_height_162.def \
+	    > $(TARGETS_SELFTEST)/area_broken.txt
+	grep -E '^row height for the bump grid .* 162\.000 um, neither six nor seven pad rows .* FAIL$$' \
+	    $(TARGETS_SELFTEST)/area_broken.txt
+	grep -E '^row width .* PASS$$' $(TARGETS_SELFTEST)/area_broken.txt
 
 	$(TARGETS_SCRIPT) --write-broken dense-stop $(TARGETS_SELFTEST)/stop_dense.json
 	$(TARGETS_SCRIPT) --only utilisation > $(TARGETS_SELFTEST)/utilisation_good.txt

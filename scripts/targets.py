@@ -70,6 +70,15 @@ STOP_CELLS_CEILING = 44000
 TOP_CELLS_ESTIMATE = 12000
 TOP_CELLS_CEILING = 24000
 
+# Die area below release 1.2's at each level
+DIE_AREA_UM2 = {"stop": 9871.4, "row": 100440.0}
+# The bump grid (50 um pitch, 16 um pads, VDD and VSS alternating every 25 um)
+# holds seven pad rows only from a row height of 166.0 um up and six only at
+# 159.0 um or less, so the heights between fit neither.
+ROW_HEIGHT_SEVEN_PAD_ROWS_UM = 166.0
+ROW_HEIGHT_SIX_PAD_ROWS_UM = 159.0
+ROW_WIDTH_UM = 600.0
+
 # The insertion target is "about 150 ps", read here as within 10%.
 STOP_INSERTION_PS = 150.0
 STOP_INSERTION_TOLERANCE_PS = 15.0
@@ -385,6 +394,38 @@ def stop_boxes(units, components, width, height):
         across, up = (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
         boxes[stop] = (int(x) / units, int(y) / units, int(x) / units + across, int(y) / units + up)
     return boxes
+
+
+def check_area(floorplan):
+    for level in ("stop", "row"):
+        name = f"{level}_signoff"
+        limit = f"< {DIE_AREA_UM2[level]:,} um2 (release 1.2)"
+        try:
+            area = figure(read_report(name), name, "die_area_um2")
+        except Missing as error:
+            fail(f"die area, {level}", limit, str(error), INPUTS[name])
+            continue
+        record(f"die area, {level}", limit, f"{area:,.3f} um2, {area - DIE_AREA_UM2[level]:+,.3f} um2", INPUTS[name],
+               area < DIE_AREA_UM2[level])
+
+    height_limit = (f">= {ROW_HEIGHT_SEVEN_PAD_ROWS_UM:.1f} um (seven pad rows) "
+                    f"or <= {ROW_HEIGHT_SIX_PAD_ROWS_UM:.1f} um (six)")
+    width_limit = f"{ROW_WIDTH_UM:.3f} um"
+    source = INPUTS["row_def"]
+    try:
+        units, die, _, _ = floorplan()
+    except Missing as error:
+        fail("row height for the bump grid", height_limit, str(error), source)
+        fail("row width", width_limit, str(error), source)
+        return
+    height = die[3] - die[1]
+    width = die[2] - die[0]
+    seven = height >= round(ROW_HEIGHT_SEVEN_PAD_ROWS_UM * units)
+    six = 0 < height <= round(ROW_HEIGHT_SIX_PAD_ROWS_UM * units)
+    rows_of_pads = "seven pad rows" if seven else "six pad rows" if six else "neither six nor seven pad rows"
+    record("row height for the bump grid", height_limit, f"{height / units:.3f} um, {rows_of_pads}", source,
+           seven or six)
+    record("row width", width_limit, f"{width / units:.3f} um", source, width == round(ROW_WIDTH_UM * units))
 
 
 def check_channels(floorplan, lef):
@@ -1108,6 +1149,22 @@ def write_chains_without_pclk_lockups(path):
                 target.write(" ".join([fields[0], str(position)] + fields[2:]) + "\n")
 
 
+def write_row_height_162(path):
+    # the row's outline cut to 162.0 um, between the six and seven pad-row heights
+    units, die, _, _ = row_floorplan()
+    pattern = re.compile(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;")
+    top = die[1] + round(162.0 * units)
+    done = False
+    with open(path_of("row_def"), errors="replace") as source, open(path, "w") as target:
+        for line in source:
+            if not done and pattern.match(line.strip()):
+                line = f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {top} ) ;\n"
+                done = True
+            target.write(line)
+    if not done:
+        raise Missing(f"{INPUTS['row_def']} has no DIEAREA line")
+
+
 def write_dense_stop(path):
     # the first outline's routed utilization (stop-full3)
     report = json.loads(read_text("stop_signoff"))
@@ -1247,7 +1304,7 @@ def write_baseline_unparsed(path):
 
 
 BREAKS = {"wide-channel": write_wide_channel, "all-slvt": write_all_slvt,
-          "dense-stop": write_dense_stop,
+          "dense-stop": write_dense_stop, "row-height-162": write_row_height_162,
           "row-spares-in-strip": write_row_spares_in_strip, "stop-spare-lost": write_stop_spare_lost,
           "stop-spare-used": write_stop_spare_used,
           "rev2-spare-on-unnamed-net": write_spare_on_unnamed_net, "rev2-report-wrong-net": write_report_wrong_net,
@@ -1285,7 +1342,7 @@ def cached(function):
     return wrapper
 
 
-GROUPS = ("slvt", "utilisation", "channels", "pins", "chains", "ir", "cells", "clocks", "spares", "power")
+GROUPS = ("slvt", "utilisation", "area", "channels", "pins", "chains", "ir", "cells", "clocks", "spares", "power")
 
 
 def main():
@@ -1325,6 +1382,8 @@ def main():
         check_slvt()
     if "utilisation" in groups:
         check_utilisation()
+    if "area" in groups:
+        check_area(floorplan)
     if "channels" in groups:
         check_channels(floorplan, lef)
     if "pins" in groups:
