@@ -289,7 +289,7 @@ test-early-row: row-early
 .PHONY: signoff stop-traffic row-traffic stop-release row-release
 SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds
 SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic row-flat-timing row-abstract row-bump-grid row-view-compare row-view-compare-selftest row-abutment \
-	sim-netlist targets targets-selftest handoff
+	sim-netlist targets targets-selftest gate-report handoff
 SIGNOFF_RELEASE_STEPS := stop-release row-release
 
 # The layouts and the row's whole run, then the release runs beside the other

@@ -3,6 +3,8 @@
 TARGETS_BUILD := $(BUILD)/targets
 TARGETS_SCRIPT := python3 scripts/targets.py
 TARGETS_SELFTEST := $(TARGETS_BUILD)/selftest
+# The self-test reads no open list, except where it tests the list itself.
+TARGETS_SELFTEST_SCRIPT := $(TARGETS_SCRIPT) --input pending=/dev/null
 
 .PHONY: targets targets-selftest power-baseline
 
@@ -29,78 +31,89 @@ targets-selftest:
 	rm -rf $(TARGETS_SELFTEST)
 	mkdir -p $(TARGETS_SELFTEST)
 
-	$(TARGETS_SCRIPT) --write-broken wide-channel $(TARGETS_SELFTEST)/row_wide_channel.def
-	$(TARGETS_SCRIPT) --only channels > $(TARGETS_SELFTEST)/channels_good.txt
-	! $(TARGETS_SCRIPT) --only channels --input row_def=$(TARGETS_SELFTEST)/row_wide_channel.def \
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken wide-channel $(TARGETS_SELFTEST)/row_wide_channel.def
+	$(TARGETS_SELFTEST_SCRIPT) --only channels > $(TARGETS_SELFTEST)/channels_good.txt
+	! $(TARGETS_SELFTEST_SCRIPT) --only channels --input row_def=$(TARGETS_SELFTEST)/row_wide_channel.def \
 	    > $(TARGETS_SELFTEST)/channels_broken.txt
 	grep -E '^channels between stops .*u_stop_2 to u_stop_3 is 12\.000 um.* FAIL$$' \
 	    $(TARGETS_SELFTEST)/channels_broken.txt
 
-	$(TARGETS_SCRIPT) --write-broken all-slvt $(TARGETS_SELFTEST)/stop_all_slvt.def
-	$(TARGETS_SCRIPT) --only slvt > $(TARGETS_SELFTEST)/slvt_good.txt
-	! $(TARGETS_SCRIPT) --only slvt --input stop_def=$(TARGETS_SELFTEST)/stop_all_slvt.def \
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken all-slvt $(TARGETS_SELFTEST)/stop_all_slvt.def
+	$(TARGETS_SELFTEST_SCRIPT) --only slvt > $(TARGETS_SELFTEST)/slvt_good.txt
+	! $(TARGETS_SELFTEST_SCRIPT) --only slvt --input stop_def=$(TARGETS_SELFTEST)/stop_all_slvt.def \
 	    > $(TARGETS_SELFTEST)/slvt_broken.txt
 	grep -E "^SLVT share of the row's cells .* FAIL$$" $(TARGETS_SELFTEST)/slvt_broken.txt
 
-	$(TARGETS_SCRIPT) --write-broken row-height-162 $(TARGETS_SELFTEST)/row_height_162.def
-	-$(TARGETS_SCRIPT) --only area > $(TARGETS_SELFTEST)/area_good.txt
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken row-height-162 $(TARGETS_SELFTEST)/row_height_162.def
+	-$(TARGETS_SELFTEST_SCRIPT) --only area > $(TARGETS_SELFTEST)/area_good.txt
 	grep -E '^row height for the bump grid .* PASS$$' $(TARGETS_SELFTEST)/area_good.txt
 	grep -E '^row width .* PASS$$' $(TARGETS_SELFTEST)/area_good.txt
-	! $(TARGETS_SCRIPT) --only area --input row_def=$(TARGETS_SELFTEST)/row_height_162.def \
+	! $(TARGETS_SELFTEST_SCRIPT) --only area --input row_def=$(TARGETS_SELFTEST)/row_height_162.def \
 	    > $(TARGETS_SELFTEST)/area_broken.txt
 	grep -E '^row height for the bump grid .* 162\.000 um, neither six nor seven pad rows .* FAIL$$' \
 	    $(TARGETS_SELFTEST)/area_broken.txt
 	grep -E '^row width .* PASS$$' $(TARGETS_SELFTEST)/area_broken.txt
 
-	$(TARGETS_SCRIPT) --write-broken dense-stop $(TARGETS_SELFTEST)/stop_dense.json
-	$(TARGETS_SCRIPT) --only utilisation > $(TARGETS_SELFTEST)/utilisation_good.txt
-	! $(TARGETS_SCRIPT) --only utilisation --input stop_signoff=$(TARGETS_SELFTEST)/stop_dense.json \
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken dense-stop $(TARGETS_SELFTEST)/stop_dense.json
+	$(TARGETS_SELFTEST_SCRIPT) --only utilisation > $(TARGETS_SELFTEST)/utilisation_good.txt
+	! $(TARGETS_SELFTEST_SCRIPT) --only utilisation --input stop_signoff=$(TARGETS_SELFTEST)/stop_dense.json \
 	    > $(TARGETS_SELFTEST)/utilisation_broken.txt
 	grep -E '^utilization of the routed stop .* 47\.3% .* FAIL$$' $(TARGETS_SELFTEST)/utilisation_broken.txt
 
-	$(TARGETS_SCRIPT) --write-broken chains-without-counts $(TARGETS_SELFTEST)/row_chains_no_counts.txt
-	$(TARGETS_SCRIPT) --only chains > $(TARGETS_SELFTEST)/chains_good.txt
-	! $(TARGETS_SCRIPT) --only chains --input row_chains=$(TARGETS_SELFTEST)/row_chains_no_counts.txt \
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken chains-without-counts $(TARGETS_SELFTEST)/row_chains_no_counts.txt
+	$(TARGETS_SELFTEST_SCRIPT) --only chains > $(TARGETS_SELFTEST)/chains_good.txt
+	! $(TARGETS_SELFTEST_SCRIPT) --only chains --input row_chains=$(TARGETS_SELFTEST)/row_chains_no_counts.txt \
 	    > $(TARGETS_SELFTEST)/chains_broken.txt
 	grep -E '^row scan chains .*chain 0: u_stop_0 has no flop count.* FAIL$$' \
 	    $(TARGETS_SELFTEST)/chains_broken.txt
 
-	$(TARGETS_SCRIPT) --write-broken chains-without-pclk-lockups $(TARGETS_SELFTEST)/row_chains_no_lockups.txt
-	! $(TARGETS_SCRIPT) --only chains --input row_chains=$(TARGETS_SELFTEST)/row_chains_no_lockups.txt \
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken chains-without-pclk-lockups $(TARGETS_SELFTEST)/row_chains_no_lockups.txt
+	! $(TARGETS_SELFTEST_SCRIPT) --only chains --input row_chains=$(TARGETS_SELFTEST)/row_chains_no_lockups.txt \
 	    > $(TARGETS_SELFTEST)/lockups_broken.txt
 	grep -E '^row scan lockup latches .*16 missing, first chain 0: .* \(pclk\) to .* \(tck\) without a lockup latch.* FAIL$$' \
 	    $(TARGETS_SELFTEST)/lockups_broken.txt
 
-	$(TARGETS_SCRIPT) --write-broken row-spares-in-strip $(TARGETS_SELFTEST)/row_spares_in_strip.def
-	$(TARGETS_SCRIPT) --only spares > $(TARGETS_SELFTEST)/spares_good.txt
-	! $(TARGETS_SCRIPT) --only spares --input row_def=$(TARGETS_SELFTEST)/row_spares_in_strip.def \
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken row-spares-in-strip $(TARGETS_SELFTEST)/row_spares_in_strip.def
+	$(TARGETS_SELFTEST_SCRIPT) --only spares > $(TARGETS_SELFTEST)/spares_good.txt
+	! $(TARGETS_SELFTEST_SCRIPT) --only spares --input row_def=$(TARGETS_SELFTEST)/row_spares_in_strip.def \
 	    > $(TARGETS_SELFTEST)/spares_far.txt
 	grep -E '^spare distance, row .* FAIL$$' $(TARGETS_SELFTEST)/spares_far.txt
 	grep -E '^spare count, row .* PASS$$' $(TARGETS_SELFTEST)/spares_far.txt
 
-	$(TARGETS_SCRIPT) --write-broken stop-spare-lost $(TARGETS_SELFTEST)/stop_spare_lost.def
-	! $(TARGETS_SCRIPT) --only spares --input stop_def=$(TARGETS_SELFTEST)/stop_spare_lost.def \
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken stop-spare-lost $(TARGETS_SELFTEST)/stop_spare_lost.def
+	! $(TARGETS_SELFTEST_SCRIPT) --only spares --input stop_def=$(TARGETS_SELFTEST)/stop_spare_lost.def \
 	    > $(TARGETS_SELFTEST)/spares_lost.txt
 	grep -E '^spare count, stop .*spare_0_flop is missing.* FAIL$$' $(TARGETS_SELFTEST)/spares_lost.txt
 
-	$(TARGETS_SCRIPT) --write-broken stop-spare-used $(TARGETS_SELFTEST)/stop_spare_used.def
-	! $(TARGETS_SCRIPT) --only spares --input stop_def=$(TARGETS_SELFTEST)/stop_spare_used.def \
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken stop-spare-used $(TARGETS_SELFTEST)/stop_spare_used.def
+	! $(TARGETS_SELFTEST_SCRIPT) --only spares --input stop_def=$(TARGETS_SELFTEST)/stop_spare_used.def \
 	    > $(TARGETS_SELFTEST)/spares_used.txt
 	grep -E '^spare count, stop .*tie net spare_0_low reaches scan_lockup_0/D.* FAIL$$' $(TARGETS_SELFTEST)/spares_used.txt
 
-	$(TARGETS_SCRIPT) --write-broken baseline-raised $(TARGETS_SELFTEST)/power_baseline_raised.tsv
-	$(TARGETS_SCRIPT) --only power --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv \
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken baseline-raised $(TARGETS_SELFTEST)/power_baseline_raised.tsv
+	$(TARGETS_SELFTEST_SCRIPT) --only power --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv \
 	    > $(TARGETS_SELFTEST)/power_good.txt
-	$(TARGETS_SCRIPT) --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv \
+	$(TARGETS_SELFTEST_SCRIPT) --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv \
 	    --write-broken traffic-own-cell-high $(TARGETS_SELFTEST)/stop_traffic_own_cell_high.json
-	! $(TARGETS_SCRIPT) --only power --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv \
+	! $(TARGETS_SELFTEST_SCRIPT) --only power --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv \
 	    --input stop_power_traffic=$(TARGETS_SELFTEST)/stop_traffic_own_cell_high.json > $(TARGETS_SELFTEST)/power_high.txt
 	grep -E '^own-cell power, stop, uniform traffic .* 95\.0% of the baseline .* FAIL$$' $(TARGETS_SELFTEST)/power_high.txt
 	grep -E '^total power, stop, uniform traffic .* PASS$$' $(TARGETS_SELFTEST)/power_high.txt
 
-	$(TARGETS_SCRIPT) --write-broken baseline-unparsed $(TARGETS_SELFTEST)/power_baseline_unparsed.tsv
-	! $(TARGETS_SCRIPT) --only power --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_unparsed.tsv \
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken baseline-unparsed $(TARGETS_SELFTEST)/power_baseline_unparsed.tsv
+	! $(TARGETS_SELFTEST_SCRIPT) --only power --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_unparsed.tsv \
 	    > $(TARGETS_SELFTEST)/power_unparsed.txt
 	grep -E "^own-cell power, stop, .*power_baseline_unparsed.tsv line [0-9]+ is not 'level window group name mW'.* FAIL$$" \
 	    $(TARGETS_SELFTEST)/power_unparsed.txt
+
+	printf 'targets:own-cell-power-stop-uniform-traffic raised baseline of the self-test\n' > $(TARGETS_SELFTEST)/pending_open
+	$(TARGETS_SCRIPT) --only power --input pending=$(TARGETS_SELFTEST)/pending_open \
+	    --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv \
+	    --input stop_power_traffic=$(TARGETS_SELFTEST)/stop_traffic_own_cell_high.json > $(TARGETS_SELFTEST)/power_open.txt
+	grep -E '^own-cell power, stop, uniform traffic .* OPEN$$' $(TARGETS_SELFTEST)/power_open.txt
+	grep -E '^TARGETS OPEN: 0 of [0-9]+ lines failed, 1 listed open$$' $(TARGETS_SELFTEST)/power_open.txt
+	! $(TARGETS_SCRIPT) --only power --input pending=$(TARGETS_SELFTEST)/pending_open \
+	    --input power_baseline=$(TARGETS_SELFTEST)/power_baseline_raised.tsv > $(TARGETS_SELFTEST)/power_stale.txt
+	grep -E '^open list: targets:own-cell-power-stop-uniform-traffic .* is listed open but its line is PASS$$' \
+	    $(TARGETS_SELFTEST)/power_stale.txt
 	@echo "TARGETS SELFTEST PASS"

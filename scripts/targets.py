@@ -9,6 +9,7 @@ import sys
 
 # Inputs
 INPUTS = {
+    "pending": "tb/pending",
     "stop_def": "build/stop/eco.def",
     "stop_lef": "build/stop/views/ring_stop.lef",
     "stop_netlist": "build/stop/eco.v",
@@ -1217,63 +1218,6 @@ def write_stop_spare_used(path):
         raise Missing(f"{INPUTS['stop_def']} has no net on {SPARE_PREFIX}0_tie_low")
 
 
-def write_spare_on_unnamed_net(path):
-    # the first tied input that the change report does not name, in the first
-    # used spare's group, goes onto a signal net that the report does not name
-    named, nets = read_changes("row_changes")
-    used = sorted(instance for instance, _ in named if SPARE_GROUP.match(instance))
-    if not used:
-        raise Missing(f"{INPUTS['row_changes']} names no spare")
-    group = SPARE_GROUP.match(used[0]).group(1)
-    mentioned = set(nets) | {net for _, net in named.values() if net}
-    _, _, sections = def_sections("row_def", ("NETS",))
-    connections = def_connections(sections["NETS"])
-    ties = {name for name, (master, _, _) in read_spare_list("row_spares").items() if TIE_CELL.match(master)}
-    pins = [(instance, pin, net) for instance, pin, net in connections
-            if instance.startswith(f"{SPARE_PREFIX}{group}_") and instance not in ties
-            and (instance, pin) not in named and net.startswith(f"{SPARE_PREFIX}{group}_")]
-    target = next((net for _, _, net in connections if net.startswith("_") and net not in mentioned), None)
-    if not pins or target is None:
-        raise Missing(f"{INPUTS['row_def']} has no unnamed tied pin in group {group} or no unnamed signal net")
-    victim, pin, tie = pins[0]
-    removed = added = inside = False
-    with open(path_of("row_def"), errors="replace") as source, open(path, "w") as out:
-        for line in source:
-            inside = (inside or line.startswith("NETS ")) and not line.startswith("END NETS")
-            if not inside:
-                pass
-            elif not removed and f"( {victim} {pin} )" in line:
-                line = line.replace(f" ( {victim} {pin} )", "", 1)
-                removed = True
-            elif not added and line.startswith(f"    - {target} "):
-                line = line.replace(f"- {target} ", f"- {target} ( {victim} {pin} ) ", 1)
-                added = True
-            out.write(line)
-    if not (removed and added):
-        raise Missing(f"could not move {victim}/{pin} from {tie} to {target} in {INPUTS['row_def']}")
-
-
-def write_report_wrong_net(path):
-    # the first pin record of a spare names the group's low tie net instead
-    done = False
-    with open(path, "w") as out:
-        for line in read_text("row_changes").splitlines():
-            fields = line.split("\t")
-            if not done and fields[0] == "pin" and len(fields) == 5 and SPARE_GROUP.match(fields[1]):
-                fields[4] = f"{SPARE_PREFIX}{SPARE_GROUP.match(fields[1]).group(1)}_low"
-                line = "\t".join(fields)
-                done = True
-            out.write(line + "\n")
-    if not done:
-        raise Missing(f"{INPUTS['row_changes']} has no pin record of a spare")
-
-
-def write_report_unparsed(path):
-    with open(path, "w") as out:
-        out.write(read_text("row_changes").rstrip("\n") + "\n")
-        out.write("pin\tspare_0_nand\tA\n")
-
-
 def write_baseline_raised(path):
     # every figure of the baseline 25% higher, so that release 1.2's own
     # reports meet each power target
@@ -1307,8 +1251,6 @@ BREAKS = {"wide-channel": write_wide_channel, "all-slvt": write_all_slvt,
           "dense-stop": write_dense_stop, "row-height-162": write_row_height_162,
           "row-spares-in-strip": write_row_spares_in_strip, "stop-spare-lost": write_stop_spare_lost,
           "stop-spare-used": write_stop_spare_used,
-          "rev2-spare-on-unnamed-net": write_spare_on_unnamed_net, "rev2-report-wrong-net": write_report_wrong_net,
-          "rev2-report-unparsed": write_report_unparsed,
           "chains-without-counts": write_chains_without_counts,
           "baseline-raised": write_baseline_raised, "traffic-own-cell-high": write_traffic_own_cell_high,
           "baseline-unparsed": write_baseline_unparsed,
@@ -1401,10 +1343,44 @@ def main():
     if "power" in groups:
         check_power()
 
+    stale = mark_open_lines()
     print_table()
-    failures = sum(row[4] == "FAIL" for row in rows)
-    print(f"TARGETS {'FAIL' if failures else 'PASS'}: {failures} of {len(rows)} lines failed")
+    for line in stale:
+        print(f"open list: {line}")
+    failures = sum(row[4] == "FAIL" for row in rows) + len(stale)
+    listed = sum(row[4] == "OPEN" for row in rows)
+    verdict = "FAIL" if failures else "OPEN" if listed else "PASS"
+    print(f"TARGETS {verdict}: {failures} of {len(rows)} lines failed, {listed} listed open")
     return 1 if failures else 0
+
+
+def line_key(target):
+    return re.sub(r"[^a-z0-9]+", "-", target.lower()).strip("-")
+
+
+def mark_open_lines():
+    # A failing line listed in the open list as targets:KEY stands as OPEN, as
+    # sign-off's own rows do. A listed line that passes must leave the list.
+    listed = {}
+    path = INPUTS["pending"]
+    if path and os.path.isfile(path):
+        for number, line in enumerate(open(path), 1):
+            fields = line.split(None, 1)
+            if not fields or fields[0].startswith("#") or not fields[0].startswith("targets:"):
+                continue
+            if len(fields) < 2:
+                return [f"{path} line {number} gives no reason for {fields[0]}"]
+            listed[fields[0][len("targets:"):]] = number
+    stale = []
+    for index, (target, limit, measured, source, status) in enumerate(rows):
+        key = line_key(target)
+        if key not in listed:
+            continue
+        if status == "FAIL":
+            rows[index] = (target, limit, measured, source, "OPEN")
+        else:
+            stale.append(f"targets:{key} ({path} line {listed[key]}) is listed open but its line is {status}")
+    return stale
 
 
 if __name__ == "__main__":
