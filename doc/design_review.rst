@@ -12,8 +12,9 @@ review of the row's outline on the bump pitch, and F1 to F4 from the review
 of release 1.0. Rows L1 and L2 come from the review of release 1.1, P1
 to P5 from the review of the plan for spare cells and the metal revision of
 release 1.2, E1 to E5 from the review of the plan for revision 2, the
-metal-only change of release 1.3, and G1 to G3 from the review of release
-1.2. No requirement was eased.
+metal-only change of release 1.3, G1 to G3 from the review of release
+1.2, and Q1 to Q3 from the review of the plan for release 1.4. No
+requirement was eased.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -555,3 +556,41 @@ Testbench runs are named by their ``+test=`` argument.
        recorded: hold repair upsized the tile input buffers under the top
        VSS rail over stop 7, which is fed from its ends alone.
      - the whole runs and ``make row-traffic``, in the release 1.3 record
+   * - Q1
+     - The stop shrinks by about the area that the enable multiplexers and
+       the hold padding give back, and a row between 159.0 and 166.0 um tall
+       leaves some pad of the chip's grid straddling its edge, since pads of
+       16 um alternate VDD and VSS every 25 um. The bump script stops.
+     - high
+     - The row stays at least 166.0 um tall. The stop shrank to 142.02 um,
+       which makes a row of 159.3 um, still over 159.0, so the north band
+       takes 7.02 um and the row is 166.32 um with seven pad rows at 8.16 um
+       and every 25 um above. The floorplan's bump rows leave 0.16 um to
+       each edge.
+     - the bump stage (48 VDD and 36 VSS bumps, every pad inside),
+       ``make row-bump-grid`` and the targets script's area lines, in the
+       release 1.4 run
+   * - Q2
+     - A bypass, retiming or output payload that loads only on ``valid``
+       holds its data while ``valid`` is low, and a mutant that sticks that
+       enable high changes a port only in idle cycles, which the locked
+       bench does not read. It survives, and no test can be added.
+     - high
+     - No port payload loads on ``valid``. Clock gates come only from
+       enables that the RTL already has, inferred by synthesis for sets of
+       16 bits or more, so the RTL and the mutants are those of revision 2.
+       The input registers were left loading every cycle as well.
+     - ``signoff run --only mutants`` at both levels in CI on the folded
+       RTL, and the whole runs of the release 1.4 run
+   * - Q3
+     - The whole runs take power from the MBIST window, so a goal on
+       own-cell power in sign-off's configuration would be judged in the
+       wrong window, and at the row, where each stop counts at its MBIST
+       power, no saving inside the stops shows.
+     - high
+     - The targets script judges the traffic-window figures from the
+       traffic runs' reports against the committed baseline table
+       (``runs/power-baseline.tsv``), and the row's own-cell line covers
+       its top logic alone. A line listed in ``tb/pending`` stands as open.
+     - ``make targets`` and ``make targets-selftest`` (a stop traffic report
+       at 95% of the baseline fails its line), in the release 1.4 run

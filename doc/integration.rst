@@ -1,7 +1,7 @@
 Integrating the ring row
 ========================
 
-The ring row is a hard block of 600.000 by 167.400 um that carries one of the
+The ring row is a hard block of 600.000 by 166.320 um that carries one of the
 eight rows of the express-ring fabric. Eight rows abut in a chain, east edge
 to west edge, and the east edge of the last row is wired back to the west
 edge of the first, so the 64 stops form one ring. Each row also has eight
@@ -137,23 +137,26 @@ VSS bumps in all.
 ====== ============================ ======================== =======
 net    x (um)                       y (um)                   bumps
 ====== ============================ ======================== =======
-VDD    12.5, 62.5, ... 562.5        8.7, 58.7, 108.7, 158.7  12 x 4
-VSS    37.5, 87.5, ... 587.5        33.7, 83.7, 133.7        12 x 3
+VDD    12.5, 62.5, ... 562.5        8.16, 58.16, 108.16,     12 x 4
+                                    158.16
+VSS    37.5, 87.5, ... 587.5        33.16, 83.16, 133.16     12 x 3
 ====== ============================ ======================== =======
 
 Every pad lies inside the row, at least 4.5 um from the west and east edges
-and 0.7 um from the south and north edges. Across an east-west abutment the
+and 0.16 um from the south and north edges. Across an east-west abutment the
 last VSS column of one row (587.5 um) and the first VDD column of the next
 (612.5 um) stand 25 um apart, as inside a row, and each net keeps its 50 um
 pitch over the joint. The least distance between a VDD and a VSS bump is
 35.4 um, inside a row and across the joint alike.
 
 Placing the row. Where the chip's VDD bumps stand at (X0 + 50i, Y0 + 50j),
-the row's origin must lie at x = X0 - 12.5 and y = Y0 - 8.7, each modulo
+the row's origin must lie at x = X0 - 12.5 and y = Y0 - 8.16, each modulo
 50 um. Rows abutted at the row's width then keep the grid in x. Up and down,
-the grid goes on past the row: its next rows are VSS bumps at y = -16.3 um
-and 183.7 um in the row's coordinates, over whatever the chip places south
-and north of the row, and their pads stay 8.3 um clear of the row's edges.
+the grid goes on past the row: its next rows are VSS bumps at y = -16.84 um
+and 183.16 um in the row's coordinates, over whatever the chip places south
+and north of the row, and their pads stay 8.84 um clear of the row's edges.
+Seven pad rows fit inside a row only from 166.0 um up, which is why the row
+is 166.32 um tall although its stops would allow less.
 No pad of the grid stands partly over the row.
 
 The row's top two layers form a mesh of 1.6 um straps at a seventh of the
@@ -308,6 +311,29 @@ Liberty and SPEF, at SS and FF, and its slack is recorded beside sign-off's
 in ``check/sdc_check.txt``. The scan shift simulation of the handed-off
 netlists checks both chain files.
 
+Releases and their layouts
+--------------------------
+
+Release 1.4 has revision 2's function, as release 1.3 has, so IDCODE reads
+0x20050001 in both and no register tells them apart. The version in IDCODE
+counts function revisions, which is what software needs. The layouts are
+not interchangeable, however:
+
+============================ ================== ==================
+figure                       release 1.3        release 1.4
+============================ ================== ==================
+row outline (um)             600.000 x 167.400  600.000 x 166.320
+stop outline (um)            66.474 x 148.500   66.474 x 142.020
+VDD bump offset from origin  (12.5, 8.7) um     (12.5, 8.16) um
+clock gates                  SRAM wrapper only  193 a stop, 11 at
+                                                the top
+============================ ================== ==================
+
+A chip tells which layout it holds from the row's LEF (its SIZE) and from
+the hand-off manifest, which names the commit that built it. Placing a
+release 1.4 row on a floorplan made for release 1.3 moves the bump grid by
+0.54 um, so the row's origin must follow the offsets above.
+
 Metal-only changes
 ------------------
 
@@ -319,47 +345,15 @@ bits come from revision cells, so that a metal revision can report itself
 
 A metal-only change is judged against the base layers of the release: the
 same cells, masters, places and orientations, fill and taps included. The
-base is therefore rebuilt from the release commit and not copied from a
-machine that may be gone.
-
-#. Check out the release commit into an empty folder, with an empty build
-   folder, and run ``make base``. It builds the stop in one make run and the
-   row in a later one, because the row's rules take the stop's views only
-   when make starts with them. The thread counts are part of each level's
-   rules and must not be changed on the command line, since the placer and
-   the router follow them.
-#. ``make base`` then checks two sets of digests against the ones that the
-   release recorded. ``runs/base_digest.txt`` covers every cell's master,
-   place and orientation and the die, from each level's final DEF.
-   ``runs/layer_digest.txt`` covers every GDS layer of both levels, each
-   cell's shapes and the places of the cells that draw on the layer, so the
-   masks that a change leaves alone are provably release 1.2's. Release
-   1.2's trial and release builds and a fresh build through ``make base``
-   gave the same digests.
-#. Apply the change as a script on the rebuilt ``eco.odb`` of the level: take
-   spare inputs off their tie nets, connect them and the spare output to the
-   logic, and route only the changed nets with every other net held. The RTL
-   or bench change goes in as a patch that make applies to a copy, and the
-   change gets its own sign-off configuration with the same limits and a
-   ``[frozen]`` table against the rebuilt base.
-
-Revision 2 (release 1.3) is such a change, made by ``make rev2`` (the
-specification, Revision 2). Against release 1.2 it changes these masks
-only, as the layer digests of the two GDS files show:
-
-============ ===============================================================
-masks        what changes
-============ ===============================================================
-M1 to M4,    wires and vias of the 17 changed nets, around the APB registers
-V1 to V3     in the south strip and at the revision cells
-M5, V4       the old wires of ``apb_pwrite``'s net after its input buffer,
-             which is routed again on M1 to M4
-============ ===============================================================
-
-Every base layer, V5 and every layer above it are release 1.2's. The
-stop, its GDS and its views are release 1.2's. The row's LEF has the same
-pins as release 1.2's, and its timing views are written again from the
-changed layout (``build/rev2/handoff``).
+base is therefore rebuilt from the release commit, in an empty folder with
+the thread counts of its rules, and not copied from a machine that may be
+gone. The change is then a script on the rebuilt ``eco.odb`` of the level
+that takes spare inputs off their tie nets, connects them and routes only
+the changed nets with every other net held, with its own sign-off
+configuration and a ``[frozen]`` table against the base. Revision 2 was
+made this way on release 1.2 (release 1.3). Its scripts, the base and layer
+digests that proved the untouched masks equal, and its configuration are in
+commit 93d7dc4, which builds release 1.3.
 
 A change in the stop alters the stop's GDS and timing views, so the row is
 then routed again on its own base, with its placement unchanged.

@@ -420,7 +420,11 @@ version, and each of them comes from a revision cell: a tie-high
 kit, abutted in one row of the south strip next to the bit's capture flop. The
 bit's net is on one cell of the pair, and the other cell's output is left
 open. Release 1.2 is version 1, so IDCODE captures 0x10050001. Release 1.3
-is version 2 and captures 0x20050001.
+is version 2 and captures 0x20050001. The version counts revisions of the
+function, which software reads, and not layouts: release 1.4 is a new base
+with revision 2's function, so it keeps version 2 (0x20050001), with its
+revision cells drawn as revision 2 left them. "Integrating the ring row"
+says how a chip tells release 1.4's layout from release 1.3's.
 
 ======== =============================== ============ ============ ============
 IDCODE   instances                       revision 1   revision 2   value 1, 2

@@ -558,22 +558,27 @@ allowing 15% growth of the cell area through the clock trees, hold buffers
 and repair. The cells grew 17% and the routed stop reached 47.3%
 (stop-full3), so the outline was fitted again to the routed content, and
 routed at 45.8% (release-1) with 4,429 um2 of cells, taps and macros.
+Release 1.4 puts the registers that hold under an enable behind clock gates
+(see Layout flow), which takes out their enable multiplexers. Its first
+gated stop routed 4,241 um2 in the old outline, so the outline was fitted
+again, and the routed stop holds 4,250 um2.
 
 The width is then set by the row, which must be a whole number of bump
 pitches (see Row below). Eight stops, seven channels and two end columns in
 600 um leave 66.474 um a stop, a core of 1,211 sites (65.394 um). The height
-gives the area, 4,429 / 0.46 = 9,628 um2, which is 546 rows (147.420 um).
+gives the area, 4,241 / 0.46 = 9,220 um2, which is 522 rows (140.940 um).
+Release 1.2's stop was 546 rows (147.420 um) for 4,429 um2.
 
 =================== ============================== ==========
 figure              size                           area (um2)
 =================== ============================== ==========
-core                65.394 x 147.420 um            9,640
-die (0.54 um ring)  66.474 x 148.500 um            9,871
+core                65.394 x 140.940 um            9,217
+die (0.54 um ring)  66.474 x 142.020 um            9,441
 =================== ============================== ==========
 
 Sign-off holds the die to at most 9,950 um2, and the targets script holds
 the routed stop's utilization to 46% within half a point. The aspect ratio
-is 2.23.
+is 2.14.
 
 The stop is cut into bands by the data flow.
 
@@ -625,10 +630,19 @@ columns take what is left of the 600 um.
 * width: 12.960 um west column, eight stops of 66.474 um with seven
   6.102 um channels, 12.534 um east column (12.960 + 531.792 + 42.714 +
   12.534 = 600.000 um),
-* height: 17.280 um south strip, 148.500 um of stops, 1.620 um along the
-  north edge for the tile wires (17.280 + 148.500 + 1.620 = 167.400 um).
+* height: 17.280 um south strip, 142.020 um of stops, 7.020 um along the
+  north edge for the tile wires (17.280 + 142.020 + 7.020 = 166.320 um).
 
-The die is 100,440 um2, and sign-off holds it to at most 101,500 um2.
+The row's height is set by the bump grid and not by the stops. Pads are
+16 um and their rows alternate VDD and VSS every 25 um, so seven pad rows fit
+inside a row only from 6 x 25 + 16 = 166.0 um up, and six only up to 159.0
+um. Between the two, a pad of the chip's grid would straddle the row's edge.
+The stops and strip take 159.3 um, so the north band takes the rest of the
+166.32 um. The placement rows stop one row below the top edge, so that the
+topmost rail gets vias up to the straps like every other.
+
+The die is 99,792 um2 (release 1.2: 100,440 um2), and sign-off holds it to
+at most 101,500 um2.
 
 The west column holds the west retiming registers and the east column the
 east ones, beside the pins they serve. The south strip holds the APB
@@ -722,8 +736,8 @@ judged against the same limit::
 
 Bumps. The chip has one bump grid: VDD bumps every 50 um in x and y, and
 VSS bumps on the same grid moved 25 um in both, each with a 16 um pad. In the
-row's coordinates the VDD bumps stand at x = 12.5 + 50i and y = 8.7 + 50j um,
-and the VSS bumps at x = 37.5 + 50i and y = 33.7 + 50j um, 48 VDD and 36 VSS
+row's coordinates the VDD bumps stand at x = 12.5 + 50i and y = 8.16 + 50j um,
+and the VSS bumps at x = 37.5 + 50i and y = 33.16 + 50j um, 48 VDD and 36 VSS
 bumps over the row. Every pad lies inside the row, and because the row is
 twelve pitches wide the grid continues unbroken across every abutment
 ("Integrating the ring row", section Supplies and bumps). Each bump is
@@ -737,7 +751,10 @@ ends beside the macro columns hung from single via stacks (stop-02). The row
 adds M7 straps over the stops, landing on their M6 pins, and a mesh of
 1.6 um M8 and M9 straps at a seventh of the bump pitch. The VDD straps are
 centred on the VDD bumps and the VSS straps lie half a mesh pitch away, so
-three straps of its own net run under every pad.
+three straps of its own net run under every pad. Every rail of the band above
+the stops reaches a via up to the M5 straps at least every 10.8 um, and the
+grid stage fails otherwise. In release 1.2 the VSS rail on the top edge ran
+59.4 um over each stop without one and was fed from its ends alone.
 
 Layout flow
 -----------
@@ -753,6 +770,30 @@ The layout stages time their own constraints: the functional clocks, with
 same runs, and the crossing bounds kept together with their hold checks (see
 Scan clocking).
 
+Clock gates. Synthesis puts every set of 16 or more register bits that
+hold under one enable behind the kit's integrated clock gate (ICGx1), in
+place of their enable multiplexers. At the stop that is 193 gates for 3,082
+of its 4,142 flops, besides the SRAM wrapper's 12. Smaller sets keep their
+multiplexers, because a gate for every enable (640 gates, most for five
+bits) cost more area and a deeper tree for 0.1 mW less power. The scan swap
+puts each gate's test input on ``scan_en``, so shift clocks every flop and
+capture clocks through the functional enable. The tree is built through the
+gates, and sign-off times each enable against its gate's own clock arrival
+in every mode at every corner. At the row the same rule gates 60 bits, and
+each gate's output gets a tree of its own below the trunk's taps. No RTL
+changed for the gates, so the equivalence check proves the gated netlists
+against the same RTL.
+
+Hold margins. Hold is repaired to the 8 ps uncertainty of the constraints
+plus a margin. The stop's clock stage repairs every end to 10 ps, since the
+stop's ends are 4 to 6 ps worse in flat timing than alone. Its inputs lost
+up to 13 ps between that stage's estimate and sign-off's wires, so the route
+stage repairs the paths from the inputs alone to 3 ps on the global routes,
+and the ECO mends every end under 3 ps at FF in its own timing on
+sign-off's parasitics, so that sign-off keeps at least 2 ps. The row
+repairs to 3 ps at its clock and route stages, where release 1.2 padded every
+end by 10 ps.
+
 The ECO stage runs on the routed, filled database. A sign-off run of the
 slack and electrical checks comes first, and the stage reads its failing
 items by class: setup, hold, slew, capacitance, fanout and bare ports, and
@@ -763,7 +804,8 @@ at a time, until the end has gained what it lacked plus 2 ps, which covers
 the difference between the stage's timing and sign-off's (under 1 ps on the
 ends measured). Setup, slew, capacitance and fanout are repaired only when
 an item of their class fails. A path with no sign-off miss therefore keeps
-its slack through the stage. Only new and resized cells are legalized, the
+its slack through the stage, except that the stop's stage also pads ends
+under its 3 ps hold floor. Only new and resized cells are legalized, the
 changed nets are routed incrementally, and the fill goes back in. Spare and
 revision cells are never touched, and the stage stops if one of them is
 removed, resized or moved. A route round that leaves a net
