@@ -24,11 +24,14 @@ set_dont_touch [get_cells -quiet -hierarchical *u_revision_*.u_*]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Registers that hold under an enable go behind the kit's clock gate, from 16
-# bits up. On the stop, gates for every enable (640 of them, most for 5 bits)
-# cost 171 um2 and a deeper tree; 193 gates for 16 bits and more drew 0.1 mW
-# less in the traffic window and left 180 um2 less after the tree.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+# Registers that hold under an enable go behind the kit's clock gate, where
+# the level asks for it, from SYNTH_CLOCK_GATE_MIN_BITS bits up. On the stop,
+# gates for every enable (640 of them, most for 5 bits) cost 171 um2 and a
+# deeper tree; 193 gates for 16 bits and more drew 0.1 mW less in the traffic
+# window and left 180 um2 less after the tree.
+if {[info exists ::env(SYNTH_CLOCK_GATE_MIN_BITS)] && $::env(SYNTH_CLOCK_GATE_MIN_BITS) ne ""} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+}
 
 synthesize -stages $::env(SYNTH_STAGES)
 
