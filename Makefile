@@ -52,7 +52,9 @@ STOP_SYNTH_SDC := constraints/stop/func.sdc
 STOP_LAYOUT_SDC := constraints/stop/layout.sdc
 STOP_MODES := func mbist shift capture
 STOP_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/stop/setup.tcl
-STOP_SETTINGS := $(THREADS) $(VT_FLAVOURS) $(SYNTH_DONT_USE)
+# Register sets of 16 bits and more that hold under one enable go behind clock gates.
+STOP_CLOCK_GATE_MIN_BITS := 16
+STOP_SETTINGS := $(THREADS) $(VT_FLAVOURS) $(SYNTH_DONT_USE) gates=$(STOP_CLOCK_GATE_MIN_BITS)
 
 stop_env = STAGE_DIR=$(STOP_BUILD) LAYOUT_SDC=$(STOP_LAYOUT_SDC)
 
@@ -80,7 +82,7 @@ $(STOP_BUILD)/synth.v: $(STOP_BUILD)/stamps/synth.md5
 	SYNTH_TOP=$(STOP_TOP) SYNTH_NETLIST=$@.new SYNTH_THREADS=$(THREADS) \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
 	SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SYNTH_RTL='$(STOP_RTL)' \
-	SYNTH_SDC=$(STOP_SYNTH_SDC) SYNTH_STAGES=$(STOP_BUILD)/synth_stages \
+	SYNTH_SDC=$(STOP_SYNTH_SDC) SYNTH_STAGES=$(STOP_BUILD)/synth_stages SYNTH_CLOCK_GATE_MIN_BITS=$(STOP_CLOCK_GATE_MIN_BITS) \
 	$(SYNTHESIZE) > $(STOP_BUILD)/logs/synth.log 2>&1
 	mv $@.new $@
 

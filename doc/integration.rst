@@ -325,8 +325,7 @@ figure                       release 1.3        release 1.4
 row outline (um)             600.000 x 167.400  600.000 x 166.320
 stop outline (um)            66.474 x 148.500   66.474 x 142.020
 VDD bump offset from origin  (12.5, 8.7) um     (12.5, 8.16) um
-clock gates                  SRAM wrapper only  193 a stop, 11 at
-                                                the top
+clock gates in a stop         12 (SRAM wrapper)  205 (193 more)
 ============================ ================== ==================
 
 A chip tells which layout it holds from the row's LEF (its SIZE) and from

@@ -779,10 +779,11 @@ bits) cost more area and a deeper tree for 0.1 mW less power. The scan swap
 puts each gate's test input on ``scan_en``, so shift clocks every flop and
 capture clocks through the functional enable. The tree is built through the
 gates, and sign-off times each enable against its gate's own clock arrival
-in every mode at every corner. At the row the same rule gates 60 bits, and
-each gate's output gets a tree of its own below the trunk's taps. No RTL
-changed for the gates, so the equivalence check proves the gated netlists
-against the same RTL.
+in every mode at every corner. The row takes no gates. Its 60 eligible bits
+(MBIST flags and the like) saved little, and behind the trunk's taps their
+clock came some 70 ps late, which widened the row view's insertion until the
+abutment budget overran. No RTL changed for the gates, so the equivalence
+check proves the gated netlists against the same RTL.
 
 Hold margins. Hold is repaired to the 8 ps uncertainty of the constraints
 plus a margin. The stop's clock stage repairs every end to 10 ps, since the

@@ -62,6 +62,10 @@ $(ROW_PROVISIONAL) &: flow/row/stop_abstract.tcl
 row-views: $(ROW_STOP_LEF) $(ROW_STOP_LIB)
 
 # synthesis
+# The row takes no clock gates. Gating its 60 eligible bits (MBIST flags and
+# the like) brought their clock some 70 ps late behind the trunk's taps, which
+# widened the view's insertion so far that the abutment budget overran, and
+# cost 1,500 more hold buffers for 0.08 mW more power than without.
 ROW_SYNTH_INPUTS := $(ROW_RTL) $(wildcard constraints/row/*.sdc) tools/synth.tcl $(ROW_STOP_LIB) $(ROW_STOP_LEF)
 $(ROW_DIR)/synth.stamp: ROW_ALWAYS $(ROW_STOP_LEF) $(ROW_STOP_LIB)
 	$(call row_stamp,$(ROW_SYNTH_INPUTS))
