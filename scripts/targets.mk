@@ -21,6 +21,16 @@ power-baseline:
 	python3 scripts/power_units.py --build $(POWER_BUILD) --source '$(POWER_SOURCE)' \
 	    --rst runs/power-baseline.rst --tsv runs/power-baseline.tsv
 
+# The same split of a release's own layouts, from its run folders
+POWER_RELEASE ?= 1.4
+POWER_RELEASE_BUILD ?= $(BUILD)
+.PHONY: power-release
+power-release:
+	python3 scripts/power_units.py --build $(POWER_RELEASE_BUILD) --title 'Power of release $(POWER_RELEASE) by unit' \
+	    --run stop mbist $(POWER_RELEASE_BUILD)/signoff/stop-release --run row mbist $(POWER_RELEASE_BUILD)/signoff/row-release \
+	    --source 'the stop and row of release $(POWER_RELEASE)$(if $(POWER_RUN), (run $(POWER_RUN)))' \
+	    --rst runs/power-$(POWER_RELEASE).rst --tsv runs/power-$(POWER_RELEASE).tsv
+
 # Each broken copy must fail on its own line for its own reason, and the
 # unbroken input must pass the same group, so that the failure is the break's.
 # Release 1.2's reports are the power baseline and fail its targets, so the
