@@ -4,19 +4,19 @@ row,bench_mbist_start_ns,3087.7
 row,bench_ring_output_flits_per_cycle,1
 row,bench_uniform_traffic_end_ns,6015.4
 row,bench_uniform_traffic_start_ns,3186.4
-row,cell_area_um2,3003.95
+row,cell_area_um2,2872
 row,core_area_um2,99629
 row,die_area_um2,99792
 row,excepted_endpoints,5052
 row,exceptions,12
-row,hold_slack_ns,0.010073
+row,hold_slack_ns,0.006752
 row,max_delays_ns,4.943
 row,period_ns,0.943
-row,power_mw,191.139
-row,setup_slack_ns,0.029416
-row,synth_cells,9200
-row,timed_endpoints,62807
-row,wire_length_um,281793
+row,power_mw,191.36
+row,setup_slack_ns,0.03262
+row,synth_cells,9228
+row,timed_endpoints,62792
+row,wire_length_um,279711
 stop,bench_mbist_end_ns,7459.1
 stop,bench_mbist_start_ns,3087.7
 stop,bench_ring_output_flits_per_cycle,1
