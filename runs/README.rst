@@ -22,6 +22,7 @@ run                                  commit  stage reached WNS   TNS   hold over
 `release-1.1 <release-1.1.rst>`_     0cd2cd1 SIGNOFF PASS  19.3  0     13.5 0        0   2,723.2
 `release-1.2 <release-1.2.rst>`_     dbb0e83 SIGNOFF PASS  55.4  0     10.1 0        0   2,762.0
 `release-1.3 <release-1.3.rst>`_     93d7dc4 SIGNOFF PASS  55.4  0     10.1 0        0   2,762.0
+`release-1.4-a <release-1.4-a.rst>`_ 9742ae3 SIGNOFF PASS  32.6  0     6.8  0        0   2,872.0
 ==================================== ======= ============= ===== ===== ==== ======== === ==========
 
 The release-1, release-1.1 and release-1.2 lines are each one make signoff
@@ -33,5 +34,8 @@ covers the trial of the same layouts (commit 6344295), which recorded
 ``runs/signoff.csv`` and the base-layer digests. Release 1.3 is revision 2
 of the row, made with spare cells and metal alone on release 1.2's row,
 whose base its run rebuilds with equal digests. Its line gives revision 2's
-row. The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
+row. Release-1.4-a is the first clean run of release 1.4 (clock gates in
+the stop, a shorter stop and row, hold to a stated margin): both levels
+SIGNOFF PASS, the release bars too, but its row view comparison failed, so
+it is not the release; its line gives the row. The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
 its slack is the row's.
