@@ -30,7 +30,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # deeper tree; 193 gates for 16 bits and more drew 0.1 mW less in the traffic
 # window and left 180 um2 less after the tree.
 if {[info exists ::env(SYNTH_CLOCK_GATE_MIN_BITS)] && $::env(SYNTH_CLOCK_GATE_MIN_BITS) ne ""} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+    # SYNTH_CLOCK_GATE_NAMES, where set, limits the gates to those registers
+    set names {}
+    if {[info exists ::env(SYNTH_CLOCK_GATE_NAMES)]} { set names $::env(SYNTH_CLOCK_GATE_NAMES) }
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) {*}$names
 }
 
 synthesize -stages $::env(SYNTH_STAGES)
