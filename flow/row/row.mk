@@ -45,7 +45,9 @@ ROW_LAYOUT_ENV := TECH_LEF=$(ROW_TECH_LEF) CELL_LEFS="$(ROW_CELL_LEFS)" MACRO_LE
 	DONT_USE="$(ROW_DONT_USE)" STOP_TYPICAL_ONLY=$(if $(filter $(ROW_DIR)/provisional/%,$(ROW_STOP_LIB)),1,0)
 
 # A stamp is rewritten only when the checksum of its inputs and settings changes.
-ROW_SETTINGS = $(ROW_VT) $(ROW_DONT_USE) $(ROW_THREADS)
+ROW_CLOCK_GATE_MIN_BITS := 16
+ROW_CLOCK_GATE_NAMES := u_counters.*
+ROW_SETTINGS = $(ROW_VT) $(ROW_DONT_USE) $(ROW_THREADS) gates=$(ROW_CLOCK_GATE_MIN_BITS):$(ROW_CLOCK_GATE_NAMES)
 define row_stamp
 @mkdir -p $(@D)
 @{ sha256sum $(1) && echo '$(ROW_SETTINGS)'; } | sha256sum > $@.new
@@ -62,10 +64,12 @@ $(ROW_PROVISIONAL) &: flow/row/stop_abstract.tcl
 row-views: $(ROW_STOP_LEF) $(ROW_STOP_LIB)
 
 # synthesis
-# The row takes no clock gates. Gating its 60 eligible bits (MBIST flags and
-# the like) brought their clock some 70 ps late behind the trunk's taps, which
-# widened the view's insertion so far that the abutment budget overran, and
-# cost 1,500 more hold buffers for 0.08 mW more power than without.
+# Only the flit counters take clock gates (ROW_CLOCK_GATE_NAMES): their 512
+# count and 512 snapshot bits, in sets of 16. Gating every eligible set of the
+# row (60 bits of MBIST flags and the like, before the counters loaded on
+# their events) brought those registers' clock some 70 ps late behind the
+# trunk's taps, which widened the view's insertion so far that the abutment
+# budget overran, and cost 1,500 more hold buffers for 0.08 mW more power.
 ROW_SYNTH_INPUTS := $(ROW_RTL) $(wildcard constraints/row/*.sdc) tools/synth.tcl $(ROW_STOP_LIB) $(ROW_STOP_LEF)
 $(ROW_DIR)/synth.stamp: ROW_ALWAYS $(ROW_STOP_LEF) $(ROW_STOP_LIB)
 	$(call row_stamp,$(ROW_SYNTH_INPUTS))
@@ -76,6 +80,7 @@ $(ROW_NETLIST): $(ROW_DIR)/synth.stamp
 	SYNTH_CELL_LIBS="$(ROW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(ROW_MACRO_LIBS)" \
 	SYNTH_LEFS="$(ROW_TECH_LEF) $(ROW_CELL_LEFS) $(ROW_STOP_LEF)" SYNTH_RTL="$(ROW_RTL)" \
 	SYNTH_SDC=constraints/row/func.sdc SYNTH_STAGES=$(ROW_DIR)/synth/stages \
+	SYNTH_CLOCK_GATE_MIN_BITS=$(ROW_CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_NAMES='$(ROW_CLOCK_GATE_NAMES)' \
 	$(SYNTHESIZE) > $(ROW_DIR)/synth/synth.log 2>&1 || (tail -20 $(ROW_DIR)/synth/synth.log; exit 1)
 	grep -E "FLOW-040|^wns|^tns" $(ROW_DIR)/synth/synth.log
 

@@ -3,6 +3,12 @@
 // sixteen counters at one edge, and the toggle's copy returns as the
 // acknowledge. The snapshot registers then hold until the next request, so
 // pclk reads them once it has seen the acknowledge.
+//
+// Both sets of registers load under an enable that synthesis turns into clock
+// gates: a counter only on its event, the snapshot only on a take. In release
+// 1.2 the counters drew 1.39 mW of the row's 9.42 mW of own-cell power in the
+// uniform-traffic window (14.8%), nearly all of it the clocks of these 1,024
+// flops, which loaded every cycle (the table of the power baseline by unit).
 module row_flit_counters (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,6 +28,7 @@ module row_flit_counters (
   logic [15:0][31:0] snapshot_q;
   logic              snapshot_req_sync;
   logic              snapshot_seen_q;
+  logic              apb_hold_q;
   logic              take;
 
   // Events from the stops
@@ -35,14 +42,14 @@ module row_flit_counters (
     end
   end
 
-  // Counters, injected at 2i and ejected at 2i+1
+  // Counters, injected at 2i and ejected at 2i+1, each loading only on its event
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        count_q[2*i]   <= count_q[2*i] + {31'd0, inject_q[i]};
-        count_q[2*i+1] <= count_q[2*i+1] + {31'd0, eject_q[i]};
+        if (inject_q[i]) count_q[2*i]   <= count_q[2*i] + 32'd1;
+        if (eject_q[i])  count_q[2*i+1] <= count_q[2*i+1] + 32'd1;
       end
     end
   end
@@ -58,7 +65,18 @@ module row_flit_counters (
     snapshot_seen_q <= snapshot_req_sync;
   end
 
-  assign take = (snapshot_req_sync != snapshot_seen_q) && !apb_hold;
+  // The hold window takes one clk cycle to reach the take. Its reset terms
+  // come from the reset synchronizers, whose paths from the reset ports are
+  // timing exceptions, and synthesis gates no enable on such a path; from a
+  // register the snapshot's enable is an ordinary timed path. The window
+  // opens on a reset at once in row_reset, and a toggle that the reset makes
+  // needs two more cycles through the request synchronizer, so the later start
+  // loses no cycle of it; the window also closes one cycle later.
+  always_ff @(posedge clk) begin
+    apb_hold_q <= apb_hold;
+  end
+
+  assign take = (snapshot_req_sync != snapshot_seen_q) && !apb_hold_q;
   assign snapshot_ack = snapshot_seen_q;
 
   // Snapshot registers
