@@ -2,6 +2,7 @@
 # hold repair at the slow and fast corners
 
 source flow/common/save.tcl
+source flow/common/hold_cells.tcl
 source flow/common/report_cells.tcl
 source flow/stop/report_stage.tcl
 source flow/row/setup.tcl
@@ -204,7 +205,7 @@ report_stage tree
 # Hold is repaired with scan_en free, so shift paths get their padding too.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_hold_cells -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 global_connect

@@ -3,6 +3,7 @@
 source flow/common/save.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/common/report_cells.tcl
+source flow/common/power_recovery.tcl
 source flow/stop/report_stage.tcl
 source flow/row/setup.tcl
 source flow/row/corners.tcl
@@ -64,6 +65,11 @@ foreach item [failing_items setup] {
 }
 foreach item [concat [failing_items hold] [failing_items hold_end]] {
     set mode [lindex $item 0]
+    if {$mode ni $modes} { lappend modes $mode }
+}
+# Every mode is loaded, since the power recovery below keeps the setup margin
+# in each of them.
+foreach mode {func mbist shift capture} {
     if {$mode ni $modes} { lappend modes $mode }
 }
 set slew_margin 0
@@ -157,6 +163,13 @@ foreach name [dict keys $protected] { [$block findInst $name] setDoNotTouch 1 }
 # to sign-off's (the difference is printed for each end). The guard covers the
 # new cell's wire, which the session only estimates.
 set hold_guard 2.0
+
+# power recovery: the worst setup slack that it leaves in this session, the
+# sizes that a clock buffer behind a gate may step down through, and the hold
+# floor under which an end that the new sizes leave short is mended as well
+set recover_margin 25
+set gated_clock_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set recover_hold_floor 2.0
 set hold_cell_name BUFx2_ASAP7_75t_R
 set hold_cell [lindex [get_lib_cells */$hold_cell_name] 0]
 set hold_cells_per_end 6
@@ -318,6 +331,43 @@ if {[llength [failing_items setup]]} {
     repair_timing -setup -setup_margin $setup_margin
 }
 dict set changes setup [cell_changes $cells_before]
+# power recovery after routing (flow/common/power_recovery.tcl): data cells
+# to a setup margin, then the clock buffers behind the counters' gates
+set listed [lmap item [failing_items hold_end] { lindex $item 5 0 }]
+set mean_before [mean_clock_arrival clk fast]
+recover_data_cells $recover_margin
+shrink_gated_clock_buffers $gated_clock_sizes $recover_margin $recover_hold_floor
+dict set changes recover [cell_changes $cells_before]
+slack_lines recovered
+# The port budgets count from the register nearest the mean clock arrival,
+# which smaller clock buffers make later. This session keeps the reference
+# that it read, so the paths from the inputs are taken short by that shift.
+set input_shift [expr {max(0.0, [mean_clock_arrival clk fast] - $mean_before)}]
+puts [format "ECO: mean clock arrival at FF %.1f ps before the recovery, later by %.1f ps after it" $mean_before $input_shift]
+set near 0
+foreach scene [sta::scenes] {
+    if {![regexp {^(func|mbist|shift|capture)_fast$} [$scene name] -> mode]} continue
+    set found {}
+    foreach path [find_timing_paths -path_delay min -scenes [$scene name] -slack_max $recover_hold_floor \
+            -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend found [list $path 0.0]
+    }
+    if {$input_shift > 0} {
+        foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes [$scene name] \
+                -slack_max [expr {$recover_hold_floor + $input_shift}] -group_path_count 10000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend found [list $path $input_shift]
+        }
+    }
+    foreach entry $found {
+        lassign $entry path shift
+        set end [get_full_name [get_property $path endpoint]]
+        set here [expr {[get_property $path slack] - $shift}]
+        dict lappend failing hold_end [list $mode FF [expr {($here - 1.0) / 1000.0}] 0 1 [list $end]]
+        if {$end ni $listed} { lappend listed $end; incr near }
+    }
+}
+puts "ECO: $near ends under the hold floor of $recover_hold_floor ps after the power recovery"
 set hold_buffers [repair_hold_ends [failing_items hold_end]]
 dict set changes hold [cell_changes $cells_before]
 if {[llength [failing_items port_buffers]]} {
@@ -444,6 +494,7 @@ set actions [dict create \
     port_buffers [expr {[llength [failing_items port_buffers]] ? "buffer at each bare port" : "none"}] \
     clock "none: sizing and buffering do not mend pulse width or period" \
     hold_end "each end that the failing hold items count, mended as hold"]
+dict set actions recover "power recovery on every scene: data cells to a setup margin of $recover_margin ps, clock buffers behind gates one size at a time"
 set record [open $reports/eco.txt w]
 puts $record "ECO of $top on $::env(STAGE_DIR)/final.odb"
 puts $record "Items: $::env(ECO_ITEMS)"

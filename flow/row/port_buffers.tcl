@@ -11,7 +11,8 @@ proc buffer_bare_ports {buffer_cell} {
         set buffered 0
         if {[llength $iterms] == 1} {
             set master [[[lindex $iterms 0] getInst] getMaster]
-            set buffered [regexp {^(BUF|INV)} [$master getName]]
+            # the hold repair may have resized a port's buffer to a hold cell
+            set buffered [regexp {^(BUF|INV|HB)} [$master getName]]
         }
         if {$buffered} continue
         set name [$term getName]

@@ -1,6 +1,7 @@
 # Row routing: global route and detailed route on the signal layers
 
 source flow/common/save.tcl
+source flow/common/hold_cells.tcl
 source flow/common/report_cells.tcl
 source flow/stop/report_stage.tcl
 source flow/row/setup.tcl
@@ -33,7 +34,7 @@ report_stage global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_hold_cells -hold_margin $hold_margin -hold_missed_only
 
 # Setup once more after hold. On one build the slew buffers of a counter path
 # to the east scan outputs left it 174 ps short, and the hold repair took back

@@ -185,7 +185,7 @@ ROW_ALWAYS:
 # the rest.
 ROW_BACK_THREADS := 6
 ROW_BACK_ENV = $(ROW_LAYOUT_ENV) LAYOUT_SDC=constraints/row/layout.sdc
-ROW_BACK_COMMON := $(ROW_COMMON) flow/row/corners.tcl flow/stop/report_stage.tcl flow/common/report_cells.tcl \
+ROW_BACK_COMMON := $(ROW_COMMON) flow/common/hold_cells.tcl flow/common/power_recovery.tcl flow/row/corners.tcl flow/stop/report_stage.tcl flow/common/report_cells.tcl \
 	$(wildcard constraints/row/*.sdc)
 ROW_STOP_VIEWS := $(wildcard build/stop/views/ring_stop_*.lib)
 $(ROW_DIR)/cts.odb $(ROW_DIR)/route_detail.odb $(ROW_DIR)/final.odb: THREADS = $(ROW_BACK_THREADS)

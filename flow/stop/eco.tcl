@@ -3,6 +3,7 @@
 source flow/common/save.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/common/report_cells.tcl
+source flow/common/power_recovery.tcl
 source flow/stop/report_stage.tcl
 source flow/stop/setup.tcl
 source flow/stop/corners.tcl
@@ -117,18 +118,39 @@ set slack_before [slack_lines signoff]
 # hold_floor at FF in this session joins them, taken 1 ps below this session's
 # figure, which lay within 0.7 ps of sign-off's.
 set listed [lmap item [failing_items hold_end] { lindex $item 5 0 }]
-set near 0
-foreach scene [sta::scenes] {
-    set scene_name [$scene name]
-    if {![regexp {^(func|mbist|shift|capture)_fast$} $scene_name -> mode]} continue
-    foreach path [find_timing_paths -path_delay min -scenes $scene_name -slack_max $hold_floor \
-            -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set end [get_full_name [get_property $path endpoint]]
-        set here [get_property $path slack]
-        dict lappend failing hold_end [list $mode FF [expr {($here - 1.0) / 1000.0}] 0 1 [list $end]]
-        if {$end ni $listed} { lappend listed $end; incr near }
+# An end on a path from an input port is taken input_shift ps shorter, the
+# amount by which the reference register of the port budgets will have moved.
+proc near_floor_ends {floor {input_shift 0.0}} {
+    global failing listed
+    set near 0
+    foreach scene [sta::scenes] {
+        set scene_name [$scene name]
+        if {![regexp {^(func|mbist|shift|capture)_fast$} $scene_name -> mode]} continue
+        set found {}
+        foreach path [find_timing_paths -path_delay min -scenes $scene_name -slack_max $floor \
+                -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend found [list $path 0.0]
+        }
+        if {$input_shift > 0} {
+            foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes $scene_name \
+                    -slack_max [expr {$floor + $input_shift}] -group_path_count 10000 -endpoint_path_count 1 \
+                    -unique_paths_to_endpoint] {
+                lappend found [list $path $input_shift]
+            }
+        }
+        foreach entry $found {
+            lassign $entry path shift
+            set end [get_full_name [get_property $path endpoint]]
+            set here [expr {[get_property $path slack] - $shift}]
+            # listed floor - 2 ps short of this session's slack, so that the
+            # repair, which adds what an end lacks plus the 2 ps guard, ends at the floor
+            dict lappend failing hold_end [list $mode FF [expr {($here + 2.0 - $floor) / 1000.0}] 0 1 [list $end]]
+            if {$end ni $listed} { lappend listed $end; incr near }
+        }
     }
+    return $near
 }
+set near [near_floor_ends $hold_floor]
 puts "ECO: $near more ends pass sign-off by less than the hold floor of $hold_floor ps"
 
 proc worst_slack {side} {
@@ -174,6 +196,11 @@ foreach name [dict keys $protected] { [$block findInst $name] setDoNotTouch 1 }
 # to sign-off's (the difference is printed for each end). The guard covers the
 # new cell's wire, which the session only estimates.
 set hold_guard 2.0
+
+# power recovery: the worst setup slack that it leaves in this session, and the
+# sizes that a clock buffer behind a gate may step down through
+set recover_margin 25
+set gated_clock_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set hold_cell_name BUFx2_ASAP7_75t_R
 set hold_cell [lindex [get_lib_cells */$hold_cell_name] 0]
 set hold_cells_per_end 6
@@ -335,6 +362,25 @@ if {[llength [failing_items setup]]} {
     repair_timing -setup -setup_margin $setup_margin
 }
 dict set changes setup [cell_changes $cells_before]
+# power recovery after routing (flow/common/power_recovery.tcl): data cells
+# to a setup margin, then the clock buffers behind the gates. An end that the
+# new sizes leave under the hold floor joins the ends to mend.
+set mean_before [mean_clock_arrival clk fast]
+recover_data_cells $recover_margin
+shrink_gated_clock_buffers $gated_clock_sizes $recover_margin $hold_floor
+dict set changes recover [cell_changes $cells_before]
+slack_lines recovered
+# The port budgets count from the register nearest the mean clock arrival,
+# which the smaller clock buffers make later. This session keeps the reference
+# that it read, so the paths from the inputs are taken short by that shift.
+# (Without this, sign-off's hold at FF came out at +1.1 ps on the stop.)
+set input_shift [expr {max(0.0, [mean_clock_arrival clk fast] - $mean_before)}]
+puts [format "ECO: mean clock arrival at FF %.1f ps before the recovery, later by %.1f ps after it" $mean_before $input_shift]
+# The ends that the recovery touched drift once their nets are routed again
+# (on the stop, by up to 3.6 ps, so that sign-off's hold at FF came out at
+# +1.1 ps with the 3 ps floor here): after the recovery the floor is 3 ps higher.
+set recover_hold_floor [expr {$hold_floor + 3.0}]
+puts "ECO: [near_floor_ends $recover_hold_floor $input_shift] more ends under $recover_hold_floor ps of hold after the power recovery"
 set hold_buffers [repair_hold_ends [failing_items hold_end]]
 dict set changes hold [cell_changes $cells_before]
 if {[llength [failing_items port_buffers]]} {
@@ -460,6 +506,7 @@ set actions [dict create \
     port_buffers [expr {[llength [failing_items port_buffers]] ? "buffer at each bare port" : "none"}] \
     clock "none: sizing and buffering do not mend pulse width or period" \
     hold_end "each end that the failing hold items count, mended as hold"]
+dict set actions recover "power recovery on every scene: data cells to a setup margin of $recover_margin ps, clock buffers behind gates one size at a time"
 set record [open $reports/eco.txt w]
 puts $record "ECO of $top on $::env(STAGE_DIR)/final.odb"
 puts $record "Items: $::env(ECO_ITEMS)"
