@@ -12,9 +12,8 @@ GATES_STOP_NETLIST ?= $(GATES_STOP_RUN)/layout/final.v
 GATES_ROW_NETLIST ?= $(GATES_ROW_RUN)/layout/final.v
 GATES_STOP_VIEWS ?= $(STOP_BUILD)/views
 
-# The row takes no clock gates (flow/row/row.mk), so its report only checks
-# that its final netlist holds none.
-GATES_LEVELS := stop
+# Both levels: the stop's gates, and the row's flit counters' (flow/row/row.mk)
+GATES_LEVELS := stop row
 GATES_LOGS := $(foreach level,$(GATES_LEVELS),$(foreach mode,$(GATES_MODES),$(foreach corner,$(GATES_CORNERS),\
 	$(GATES_DIR)/$(level)_$(mode)_$(corner).log)))
 
@@ -37,9 +36,6 @@ gates_parts = $(subst _, ,$(notdir $(basename $(1))))
 gate-report:
 	rm -rf $(GATES_DIR)
 	$(MAKE) --no-print-directory -j $(GATES_JOBS) -f $(firstword $(MAKEFILE_LIST)) gate-summary
-	test -s $(GATES_ROW_NETLIST)
-	! grep -q 'ICGx' $(GATES_ROW_NETLIST) || { echo "gate report: the row's netlist holds clock gates"; false; }
-	echo "row: no clock gates in $(GATES_ROW_NETLIST)" >> $(GATES_DIR)/summary.txt
 	cat $(GATES_DIR)/summary.txt
 
 gate-summary: $(GATES_DIR)/summary.txt
