@@ -156,6 +156,14 @@ proc segment_flops {segment} {
     return $flops
 }
 
+# A flop whose clock net a clock gate drives
+proc gated_flop {flop} {
+    foreach term [[[$flop findITerm CLK] getNet] getITerms] {
+        if {[$term isOutputSignal] && [string match ICGx* [[[$term getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set lockup_master [[ord::get_db] findMaster $lockup_cell]
 set lockup_width [$lockup_master getWidth]
 proc lockup {block master name clock at} {
@@ -222,7 +230,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # strip clk flops, west to east, to scan_out
-    foreach flop [segment_flops [dict get $segments $chain strip]] {
+    # The last one drives scan_out, whose budget counts from its clock. A flop
+    # behind a clock gate sees clk up to 80 ps late (the counters'), which
+    # broke sign-off's port skew limit, so the segment ends on its last flop
+    # that no gate clocks (and that is no synchronizer's first stage).
+    set strip_flops [segment_flops [dict get $segments $chain strip]]
+    set last_free -1
+    for {set at [expr {[llength $strip_flops] - 1}]} {$at >= 0} {incr at -1} {
+        set flop [lindex $strip_flops $at]
+        if {![gated_flop $flop] && ![regexp {meta_q} [$flop getName]]} { set last_free $at; break }
+    }
+    if {$last_free < 0} { error "chain $chain has no strip flop outside the clock gates to end on" }
+    set strip_flops [concat [lreplace $strip_flops $last_free $last_free] [list [lindex $strip_flops $last_free]]]
+    foreach flop $strip_flops {
         [$flop findITerm SI] connect $previous
         set previous [output_net $block $flop QN]
         puts $file "$chain [incr position] [$flop getName]"
