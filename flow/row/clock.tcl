@@ -135,6 +135,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$gated getITerms] {
         if {[$iterm isOutputSignal]} continue
         dict set tap_of [string map {\\ ""} [[$iterm getInst] getName]] [dict get $tap_of $gate_name]
+        dict set gated_sinks [string map {\\ ""} [[$iterm getInst] getName]] 1
     }
 }
 puts "Clock trunk: [llength $gated_nets] clock gates, their outputs built as trees of their own"

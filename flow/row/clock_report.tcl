@@ -14,12 +14,17 @@ proc clock_arrival {pin scene} {
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 # {scene {stop {arrivals of the top's clk registers on that stop's tap}}}
+# Registers behind a clock gate are left out: the tree builder does not balance
+# a gate's branch against its tap (the counters' came some 80 ps late), and
+# with them in the mean the tap's other registers were matched some 60 ps early.
+set gated_sinks {}
 proc tap_arrivals {} {
-    global tap_of
+    global tap_of gated_sinks
     set found {}
     dict for {scene pins} [::clock_arrival::sinks clk] {
         dict for {pin latency} $pins {
             set name [string map {\\ ""} [get_full_name [$pin instance]]]
+            if {[dict exists $gated_sinks $name]} continue
             if {![dict exists $tap_of $name]} { error "register $name is on no tap" }
             dict lappend taps($scene) [dict get $tap_of $name] $latency
         }
@@ -55,19 +60,28 @@ proc report_clock_arrivals {label} {
 
 # Tap of each clk register, found by walking its clock net back to a tap
 proc trace_taps {} {
-    global tap_of
+    global tap_of gated_sinks
     set tap_of {}
+    set gated_sinks {}
     foreach inst [[ord::get_db_block] getInsts] {
         set clock [$inst findITerm CLK]
         if {$clock eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[string match ICGx* [[$inst getMaster] getName]]} continue
         set net [$clock getNet]
+        set name [string map {\\ ""} [$inst getName]]
         for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
             if {[regexp {^clk_tap_(\d+)_out$} [$net getName] -> stop]} {
-                dict set tap_of [string map {\\ ""} [$inst getName]] $stop
+                dict set tap_of $name $stop
                 break
             }
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
+            # through a clock gate to its own clock
+            if {[string match ICGx* [[[$driver getInst] getMaster] getName]]} {
+                dict set gated_sinks $name 1
+                set net [[[$driver getInst] findITerm CLK] getNet]
+                continue
+            }
             set input [[$driver getInst] findITerm A]
             if {$input eq "NULL"} break
             set net [$input getNet]
