@@ -169,7 +169,9 @@ set hold_guard 2.0
 # floor under which an end that the new sizes leave short is mended as well
 set recover_margin 25
 set gated_clock_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set recover_hold_floor 2.0
+# (2 ps left one scan path between two snapshot registers behind different
+# gates 0.8 ps short in sign-off, after their branches' buffers shrank)
+set recover_hold_floor 5.0
 set hold_cell_name BUFx2_ASAP7_75t_R
 set hold_cell [lindex [get_lib_cells */$hold_cell_name] 0]
 set hold_cells_per_end 6
@@ -366,7 +368,9 @@ foreach scene [sta::scenes] {
         lassign $entry path shift
         set end [get_full_name [get_property $path endpoint]]
         set here [expr {[get_property $path slack] - $shift}]
-        dict lappend failing hold_end [list $mode FF [expr {($here - 1.0) / 1000.0}] 0 1 [list $end]]
+        # listed floor - 2 ps short of this session's slack, so that the repair,
+        # which adds what an end lacks plus the 2 ps guard, ends at the floor
+        dict lappend failing hold_end [list $mode FF [expr {($here + 2.0 - $recover_hold_floor) / 1000.0}] 0 1 [list $end]]
         if {$end ni $listed} { lappend listed $end; incr near }
     }
 }
