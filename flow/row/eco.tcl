@@ -339,7 +339,7 @@ set listed [lmap item [failing_items hold_end] { lindex $item 5 0 }]
 set mean_before [mean_clock_arrival clk fast]
 recover_data_cells $recover_margin
 # Where the session's worst setup already lies under the margin (the row's
-# func mode at SS read 13.3 ps here against +30 ps or so in sign-off), the
+# func mode at SS read 13.3 ps here on one build, -1.6 ps on another), the
 # clock buffers may still shrink, as long as that worst slack does not fall.
 shrink_gated_clock_buffers $gated_clock_sizes [expr {min($recover_margin, [recovery_worst max])}] $recover_hold_floor
 dict set changes recover [cell_changes $cells_before]
