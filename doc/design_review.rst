@@ -576,12 +576,18 @@ Testbench runs are named by their ``+test=`` argument.
        enable high changes a port only in idle cycles, which the locked
        bench does not read. It survives, and no test can be added.
      - high
-     - No port payload loads on ``valid``. Clock gates come only from
-       enables that the RTL already has, inferred by synthesis for sets of
-       16 bits or more, so the RTL and the mutants are those of revision 2.
-       The input registers were left loading every cycle as well.
-     - ``signoff run --only mutants`` at both levels in CI on the folded
-       RTL, and the whole runs of the release 1.4 run
+     - No port payload loads on ``valid``. The stop's gates come only from
+       enables that its RTL already has, inferred by synthesis for sets of
+       16 bits or more. At the row the flit counters were given enables (a
+       counter loads on its event, the snapshot on a take): these registers
+       reach a port only through an APB read of a snapshot, which the bench
+       checks against its own counts, so a mutant that sticks such an enable
+       high is caught there. The input registers were left loading every
+       cycle.
+     - ``signoff run --only mutants`` at both levels in CI; on the row's
+       changed RTL before any layout (96.7% of all mutants and 95.0% of the
+       control draw caught, the same two survivors as before), and the whole
+       runs of the release 1.4 run
    * - Q3
      - The whole runs take power from the MBIST window, so a goal on
        own-cell power in sign-off's configuration would be judged in the

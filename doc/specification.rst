@@ -661,7 +661,10 @@ three times, binary and symmetric, to the centres of the eight stops' south
 edges. Stop ``i`` has its clock pin at x = 46.188 + 72.576i um, so the
 branches are 145.2, 72.6 and 36.3 um long at the three levels, and every
 stop sees the same wire. The end columns and the strip's clk flops are tapped from the
-trunk with delay that matches the stops' own insertion delay.
+trunk with delay that matches the stops' own insertion delay. The match
+counts the registers that no clock gate clocks: the tree builder does not
+balance a gate's branch against its tap, and with the counters' gated flops
+in the mean the tap's other registers came up to 64 ps early.
 
 Inside the stop one tree from the pin reaches every flop and the macros'
 clock pins, which are balanced with the registers. The stop's insertion
@@ -779,11 +782,23 @@ bits) cost more area and a deeper tree for 0.1 mW less power. The scan swap
 puts each gate's test input on ``scan_en``, so shift clocks every flop and
 capture clocks through the functional enable. The tree is built through the
 gates, and sign-off times each enable against its gate's own clock arrival
-in every mode at every corner. The row takes no gates. Its 60 eligible bits
-(MBIST flags and the like) saved little, and behind the trunk's taps their
-clock came some 70 ps late, which widened the row view's insertion until the
-abutment budget overran. No RTL changed for the gates, so the equivalence
-check proves the gated netlists against the same RTL.
+in every mode at every corner. No stop RTL changed for the gates, so the
+equivalence check proves the gated stop against the same RTL. The row gates
+its flit counters alone (``u_counters``): each of the sixteen 32-bit counters
+loads only on its event and the snapshot only on a take, so their 1,024 flops
+stand behind 64 gates, in sets of 16 bits. In release 1.2 these flops drew
+1.39 mW of the row's 9.42 mW of own-cell power in the uniform-traffic window,
+nearly all of it their clocks, since they loaded every cycle. The snapshot's
+take reads a registered copy of the APB hold window, because synthesis gates
+no enable whose path meets a timing exception, and the window's reset terms
+come from the reset synchronizers, whose paths from the reset ports are
+excepted. The window then starts one clk cycle later, while a toggle that a
+reset makes needs two cycles through the request synchronizer, so none is
+taken in its place. Gating every eligible set of the row instead (60 bits of
+MBIST flags and the like, before the counters had enables) brought those
+registers' clock some 70 ps late behind the trunk's taps, widened the row
+view's insertion until the abutment budget overran, and cost 1,500 hold
+buffers for more power, so the row gates no other register.
 
 Hold margins. Hold is repaired to the 8 ps uncertainty of the constraints
 plus a margin. The stop's clock stage repairs every end to 10 ps, since the
@@ -793,20 +808,56 @@ stage repairs the paths from the inputs alone to 3 ps on the global routes,
 and the ECO mends every end under 3 ps at FF in its own timing on
 sign-off's parasitics, so that sign-off keeps at least 2 ps. The row
 repairs to 3 ps at its clock and route stages, where release 1.2 padded every
-end by 10 ps.
+end by 10 ps, and pads only the ends that miss that margin
+(``-hold_missed_only``): without it the repair also padded ends that met it,
+and the west ring inputs came out 49 ps over their need in sign-off. The row's
+hold repairs take the kit's hold buffers, HB1xp67 to HB4xp67 (RVT), which the
+platform bars with every cell of fractional drive; they are freed for the hold
+repair alone (``flow/common/hold_cells.tcl``). For the same delay they draw far
+less than BUFx2 and BUFx4: at FF, with a middle slew and load, HB4xp67 gives
+37.8 ps for 0.36 fJ of internal energy a cycle and BUFx2 16.7 ps for 0.66 fJ.
+The ring inputs need their padding, since their budget counts from a register
+near the mean clock arrival, whose early arrival lies some 30 ps before the
+end columns' late one at FF. The stop keeps BUFx2 and BUFx4 for hold: with the
+hold buffers its route stage padded the inputs with cells so slow at SS that
+setup missed by 43 ps on the global routes.
+
+Power recovery. After routing, the ECO stage of each level gives slack to
+power with every mode loaded on sign-off's parasitics
+(``flow/common/power_recovery.tcl``): cells on paths with slack to spare take
+a smaller size or a higher threshold voltage until the worst setup slack of
+the session is 25 ps, with no buffer taken out and no cell moved, and each
+clock buffer behind a clock gate steps down through the buffer sizes
+(BUFx24 to BUFx4f) while the worst setup slack stays at 25 ps, the least hold
+slack into the registers that it drives stays where it was or at the hold
+floor, and no slew limit is broken. The tree builder had sized those buffers
+like the trunk's, for branches of 16 to 64 flops. Smaller buffers make the
+gated registers' clock later, which moves the register that the port budgets
+count from: the stage takes the paths from the inputs shorter by the rise of
+the mean clock arrival at FF, and mends the ends that this leaves under the
+hold floor with the rest. On the stop the recovery resized 798 data cells
+and made all 60 clock buffers behind the gates smaller, and its own-cell
+power in the uniform-traffic window fell from 7.83 to 7.50 mW, most of it in
+the clock (3.13 to 2.80 mW). On the row the worst setup slack of the session
+lies under the margin, so no data cell is resized, and 71 of the 72 clock
+buffers behind the counters' gates shrank.
 
 The ECO stage runs on the routed, filled database. A sign-off run of the
 slack and electrical checks comes first, and the stage reads its failing
 items by class: setup, hold, slew, capacitance, fanout and bare ports, and
 every endpoint that it reports short of hold. It then loads sign-off's own
-parasitics and the SDC of each failing mode, and repairs only what failed.
+parasitics and the SDC of every mode, and repairs only what failed, besides
+the power recovery above.
 Hold is repaired end by end: a BUFx2 goes ahead of each short endpoint, one
 at a time, until the end has gained what it lacked plus 2 ps, which covers
 the difference between the stage's timing and sign-off's (under 1 ps on the
 ends measured). Setup, slew, capacitance and fanout are repaired only when
 an item of their class fails. A path with no sign-off miss therefore keeps
-its slack through the stage, except that the stop's stage also pads ends
-under its 3 ps hold floor. Only new and resized cells are legalized, the
+its slack through the stage, except for the power recovery, which spends
+setup slack down to 25 ps in the stage's timing, and for the ends under the
+hold floor, which the stage pads too: 3 ps at the stop before the recovery
+and 6 ps after it, and 5 ps at the row after it, since ends drift by a few ps
+once the resized cells' nets are routed again. Only new and resized cells are legalized, the
 changed nets are routed incrementally, and the fill goes back in. Spare and
 revision cells are never touched, and the stage stops if one of them is
 removed, resized or moved. A route round that leaves a net
@@ -1099,6 +1150,9 @@ stripe, the strip's pclk run and its tck run, so every scan path that enters
 another partition or changes clock passes one. A chain is therefore the west
 column, eight stops, the east column, then the strip's pclk, tck and clk
 flops, with 12 lockup latches in all. Chains are stitched by placement.
+Each chain ends on a strip flop that no clock gate clocks, since the last
+flop drives ``scan_out`` and the counters' gated flops see clk some 60 to 80
+ps after the rest of the strip, which broke sign-off's port skew limit.
 
 A lockup latch is open while its clock is low, so the flop after it takes
 the value half a cycle after the flop before it launched it. That covers the
