@@ -23,6 +23,7 @@ run                                  commit  stage reached WNS   TNS   hold over
 `release-1.2 <release-1.2.rst>`_     dbb0e83 SIGNOFF PASS  55.4  0     10.1 0        0   2,762.0
 `release-1.3 <release-1.3.rst>`_     93d7dc4 SIGNOFF PASS  55.4  0     10.1 0        0   2,762.0
 `release-1.4-a <release-1.4-a.rst>`_ 9742ae3 SIGNOFF PASS  32.6  0     6.8  0        0   2,872.0
+`release-1.4 <release-1.4.rst>`_     7ab4db6 SIGNOFF PASS  2.2   0     2.4  0        0   2,417.7
 ==================================== ======= ============= ===== ===== ==== ======== === ==========
 
 The release-1, release-1.1 and release-1.2 lines are each one make signoff
@@ -37,5 +38,9 @@ whose base its run rebuilds with equal digests. Its line gives revision 2's
 row. Release-1.4-a is the first clean run of release 1.4 (clock gates in
 the stop, a shorter stop and row, hold to a stated margin): both levels
 SIGNOFF PASS, the release bars too, but its row view comparison failed, so
-it is not the release; its line gives the row. The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
+it is not the release; its line gives the row. Release-1.4 is the release:
+one make signoff from a fresh clone of 7ab4db6, both levels SIGNOFF PASS
+with record and the release bars, every own check passed, with the row's
+counters behind gates, hold buffers at the row and the power recovery after
+routing; its line gives the row. The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
 its slack is the row's.
