@@ -47,7 +47,7 @@ json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 STOP_TOP := ring_stop
 STOP_BUILD := $(BUILD)/stop
 STOP_RTL := $(call json_list,designs/stop.json,["files"])
-STOP_CONSTRAINTS := $(wildcard constraints/stop/*.sdc)
+STOP_CONSTRAINTS := $(wildcard constraints/stop/*.sdc constraints/*.sdc)
 STOP_SYNTH_SDC := constraints/stop/func.sdc
 STOP_LAYOUT_SDC := constraints/stop/layout.sdc
 STOP_MODES := func mbist shift capture
@@ -262,6 +262,7 @@ include model/model.mk
 include scripts/sim/sim.mk
 include scripts/targets.mk
 include scripts/gates.mk
+include scripts/paths.mk
 
 # ---------------------------------------------------------------------------
 # Tests: what CI runs, as 'make test'

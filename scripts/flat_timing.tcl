@@ -152,6 +152,13 @@ if {$mode eq "capture"} {
     report_checks -path_delay max -from $scan_enable -fields {slew cap fanout} -digits 1
 }
 
+# Paths under the margins for the baseline tables (scripts/path_list.tcl), when asked
+if {[info exists ::env(FLAT_PATHS_PREFIX)]} {
+    source scripts/path_list.tcl
+    set listed [path_list $::env(FLAT_PATHS_PREFIX) $::env(FLAT_PATHS_SETUP_MARGIN) $::env(FLAT_PATHS_HOLD_MARGIN) $::env(FLAT_PATHS_LIMIT)]
+    puts "Flat $mode $corner: listed [dict get $listed setup] setup and [dict get $listed hold] hold paths under the margins"
+}
+
 puts [format "Flat %s %s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps; hold into the stops' west edges %.1f ps" \
     $mode $corner [dict get $results setup worst] [dict get $results setup total] \
     [dict get $results hold worst] [dict get $results hold total] $crossing_slack]

@@ -24,7 +24,8 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 # Crossings
 # In the functional modes the clocks are asynchronous. Every crossing goes
 # through a two-flop synchronizer or is held data qualified by one, so it needs
-# no phase relation. Each is bounded to one clk period (943 ps), so that held
+# no phase relation. Each is bounded to one functional clk period (943 ps at
+# 1.06 GHz, 833 ps at 1.2 GHz), so that held
 # data settles before its qualifier arrives, and its hold check is dropped
 # because the launching and capturing edges are unrelated.
 # In shift and capture the tester drives clk, pclk and tck from one clock, all
@@ -40,7 +41,7 @@ if {$clock_relation ni {asynchronous tester layout}} {
 if {$clock_relation ne "tester"} {
     foreach {from to} {clk pclk pclk clk clk tck tck clk} {
         # Asynchronous clocks: the bound is kept
-        set_max_delay 943 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+        set_max_delay $clk_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
         if {$clock_relation eq "asynchronous"} {
             # Asynchronous clocks: the hold check is meaningless
             set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]

@@ -1,5 +1,6 @@
 # MBIST mode: functional clocks, with the sequencer owning the macros
-set clk_period 943
+source [file join [file dirname [info script]] .. grade.sdc]
+set clk_period $grade_period
 set pclk_period 10000
 set tck_period 40000
 set clock_relation asynchronous
@@ -20,10 +21,10 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *mbist_active_q*] -fi
 }
 
 # Port budgets, as in the functional mode
-set ring_budget 380
-set tile_budget 470
+set ring_budget $row_ring_budget
+set tile_budget $row_tile_budget
 set apb_budget 4500
 set tap_budget [expr {0.4 * $tck_period}]
 set scan_budget [expr {0.4 * $clk_period}]
-set reset_bound 943
+set reset_bound $clk_period
 source [file join [file dirname [info script]] interface.sdc]

@@ -25,12 +25,18 @@ set outside [at_mean_arrival clk]
 # the row-end retiming registers. Each stop gets half of that path: every ring
 # port has (period + wire + skew) / 2 outside, with 5 ps of channel wire and 30 ps
 # of skew between partitions, so the two halves inside add up to the period less
-# wire and skew. That is (943 + 35) / 2 = 489 ps in func and mbist, and
-# (10000 + 35) / 2 = 5018 ps in scan.
+# wire and skew. That is (943 + 35) / 2 = 489 ps in func and mbist at 1.06 GHz,
+# (833 + 35) / 2 = 434 ps at 1.2 GHz, and (10000 + 35) / 2 = 5018 ps in scan.
 # A scan lane leaves through a lockup latch that opens on the falling edge, so its
-# two halves share half a period: (471.5 + 35) / 2 = 253 ps, and 2518 ps in scan.
-# Tile ports come straight from the row's north edge and take the row's budget
-# plus the same wire and skew: 470 + 35 = 505 ps, and 4000 + 35 in scan.
+# two halves share half a period: (471.5 + 35) / 2 = 253 ps at 1.06 GHz,
+# (416.5 + 35) / 2 = 226 ps at 1.2 GHz, and 2518 ps in scan.
+# Tile ports come from the row's north edge through the row's port buffer, a
+# plain buffer, and a few microns of the north band's wire. Their budget is the
+# row's, plus that buffer (up to 20 ps), the wire (5 ps) and the offset of the
+# row's mean register arrival from the stop's (up to 10 ps, the taps' match):
+# 470 + 35 = 505 ps at 1.06 GHz, 415 + 35 = 450 ps at 1.2 GHz, and 4000 + 35 in
+# scan. Hold on the tile inputs is repaired here, inside the stop, so that the
+# row's port buffers stay plain buffers.
 # The south strip drives cfg_, mbist_, rst_n and the scan controls from its
 # registers: about 60 ps clock to output, up to 40 um of strip wire with a buffer,
 # and the skew fit in 200 ps. Its counters and status registers take the events
@@ -39,7 +45,10 @@ set channel_wire 5
 set partition_skew 30
 set ring_budget [expr {($clk_period + $channel_wire + $partition_skew) / 2.0}]
 set scan_budget [expr {($clk_period / 2.0 + $channel_wire + $partition_skew) / 2.0}]
-set tile_budget [expr {$tile_row_budget + $channel_wire + $partition_skew}]
+set tile_port_buffer 20
+set tile_band_wire 5
+set tile_clock_offset 10
+set tile_budget [expr {$tile_row_budget + $tile_port_buffer + $tile_band_wire + $tile_clock_offset}]
 set strip_input_budget 200
 set strip_output_budget 450
 # Every output holds 30 ps after the edge, which covers the partition skew for

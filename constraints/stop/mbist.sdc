@@ -1,6 +1,7 @@
 # MBIST at full rate
-set clk_period 943
-set tile_row_budget 470
+source [file join [file dirname [info script]] .. grade.sdc]
+set clk_period $grade_period
+set tile_row_budget $row_tile_budget
 source [file join [file dirname [info script]] clock.sdc]
 
 # The scan logic is idle outside test.

@@ -70,7 +70,7 @@ row-views: $(ROW_STOP_LEF) $(ROW_STOP_LIB)
 # their events) brought those registers' clock some 70 ps late behind the
 # trunk's taps, which widened the view's insertion so far that the abutment
 # budget overran, and cost 1,500 more hold buffers for 0.08 mW more power.
-ROW_SYNTH_INPUTS := $(ROW_RTL) $(wildcard constraints/row/*.sdc) tools/synth.tcl $(ROW_STOP_LIB) $(ROW_STOP_LEF)
+ROW_SYNTH_INPUTS := $(ROW_RTL) $(wildcard constraints/row/*.sdc constraints/*.sdc) tools/synth.tcl $(ROW_STOP_LIB) $(ROW_STOP_LEF)
 $(ROW_DIR)/synth.stamp: ROW_ALWAYS $(ROW_STOP_LEF) $(ROW_STOP_LIB)
 	$(call row_stamp,$(ROW_SYNTH_INPUTS))
 
@@ -113,11 +113,11 @@ $(ROW_DIR)/pdn.odb: $(ROW_DIR)/pdn.stamp
 $(ROW_DIR)/bumps.toml: $(ROW_DIR)/pdn.odb flow/row/bumps.tcl
 	$(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/bumps.tcl > $(ROW_DIR)/bumps.log 2>&1 || (tail -20 $(ROW_DIR)/bumps.log; exit 1)
 	grep "^Bumps:" $(ROW_DIR)/bumps.log
-	@grep "^sources\." signoff/row.toml | cmp -s - $@ \
-	|| { echo "signoff/row.toml: [power] sources differ from $@; paste its lines there"; false; }
+	@grep "^sources\." signoff/row.common.toml | cmp -s - $@ \
+	|| { echo "signoff/row.common.toml: [power] sources differ from $@; paste its lines there"; false; }
 
 $(ROW_DIR)/place_global.stamp: ROW_ALWAYS $(ROW_DIR)/pdn.odb
-	$(call row_stamp,$(ROW_COMMON) flow/row/place_global.tcl flow/row/revision.tcl flow/row/scan_stitch.tcl flow/row/spares.tcl flow/common/spares.tcl signoff/stop.scan_chains.txt $(ROW_DIR)/pdn.odb $(wildcard constraints/row/*.sdc))
+	$(call row_stamp,$(ROW_COMMON) flow/row/place_global.tcl flow/row/revision.tcl flow/row/scan_stitch.tcl flow/row/spares.tcl flow/common/spares.tcl signoff/stop.scan_chains.txt $(ROW_DIR)/pdn.odb $(wildcard constraints/row/*.sdc constraints/*.sdc))
 $(ROW_DIR)/place_global.odb: $(ROW_DIR)/place_global.stamp
 	$(ROW_LAYOUT_ENV) $(LAYOUT) flow/row/place_global.tcl > $(ROW_DIR)/place_global.log 2>&1 || (tail -20 $(ROW_DIR)/place_global.log; exit 1)
 	grep -E "^(Scan stitch|Revision|Spares):" $(ROW_DIR)/place_global.log
@@ -186,7 +186,7 @@ ROW_ALWAYS:
 ROW_BACK_THREADS := 6
 ROW_BACK_ENV = $(ROW_LAYOUT_ENV) LAYOUT_SDC=constraints/row/layout.sdc
 ROW_BACK_COMMON := $(ROW_COMMON) flow/common/hold_cells.tcl flow/common/power_recovery.tcl flow/row/corners.tcl flow/stop/report_stage.tcl flow/common/report_cells.tcl \
-	$(wildcard constraints/row/*.sdc)
+	$(wildcard constraints/row/*.sdc constraints/*.sdc)
 ROW_STOP_VIEWS := $(wildcard build/stop/views/ring_stop_*.lib)
 $(ROW_DIR)/cts.odb $(ROW_DIR)/route_detail.odb $(ROW_DIR)/final.odb: THREADS = $(ROW_BACK_THREADS)
 
@@ -263,20 +263,25 @@ row-signoff: $(ROW_DIR)/final.gds
 # Flat timing across the hierarchy: the row's and the stop's final netlists and
 # parasitics from their sign-off runs, every mode at the slow and fast corners,
 # one session each
-ROW_FLAT_DIR := $(ROW_DIR)/flat
+ROW_FLAT_DIR ?= $(ROW_DIR)/flat
 ROW_FLAT_ROW ?= build/signoff/row-full
 ROW_FLAT_STOP ?= build/signoff/stop-full
-ROW_FLAT_CORNERS := slow fast
+ROW_FLAT_CORNERS ?= slow fast
+# ROW_FLAT_PATHS=1 lists the paths under the margins for the baseline tables,
+# in OpenSTA, whose JSON path report the listing reads
+ROW_FLAT_PATHS ?=
 ROW_FLAT_REPORTS := $(foreach mode,$(ROW_MODES),$(foreach corner,$(ROW_FLAT_CORNERS),$(ROW_FLAT_DIR)/$(mode)_$(corner).rpt))
 flat_spef = $(1)/parasitics/$(if $(filter slow,$(2)),SS,$(if $(filter fast,$(2)),FF,TT)).spef
 
-$(ROW_FLAT_DIR)/%.rpt: scripts/flat_timing.tcl FORCE
-	@mkdir -p $(@D)
+$(ROW_FLAT_DIR)/%.rpt: scripts/flat_timing.tcl scripts/path_list.tcl FORCE
+	@mkdir -p $(@D) $(@D)/paths
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	FLAT_ROW_NETLIST=$(ROW_FLAT_ROW)/layout/final.v FLAT_ROW_SPEF=$(call flat_spef,$(ROW_FLAT_ROW),$(word 2,$(subst _, ,$*))) \
 	FLAT_STOP_NETLIST=$(ROW_FLAT_STOP)/layout/final.v FLAT_STOP_SPEF=$(call flat_spef,$(ROW_FLAT_STOP),$(word 2,$(subst _, ,$*))) \
 	FLAT_CELL_LIBS="$(ROW_CELL_LIBS)" FLAT_MACRO_LIBS="$(ROW_LIB_DIR)/fakeregfile_64x64.lib" \
-	$(TIMING) scripts/flat_timing.tcl > $@.log 2>&1 || { grep -h "^Flat" $@.log || tail -3 $@.log; false; }
+	$(if $(ROW_FLAT_PATHS),FLAT_PATHS_PREFIX=$(ROW_FLAT_DIR)/paths/flat_$(subst slow,SS,$(subst fast,FF,$(subst typical,TT,$*))) \
+	    FLAT_PATHS_SETUP_MARGIN=$(PATHS_SETUP_MARGIN) FLAT_PATHS_HOLD_MARGIN=$(PATHS_FLAT_HOLD_MARGIN) FLAT_PATHS_LIMIT=$(PATHS_LIMIT)) \
+	$(if $(ROW_FLAT_PATHS),sta -no_splash -exit,$(TIMING)) scripts/flat_timing.tcl > $@.log 2>&1 || { grep -h "^Flat" $@.log || tail -3 $@.log; false; }
 	mv $@.log $@
 
 row-flat-timing: $(ROW_FLAT_REPORTS)

@@ -22,7 +22,7 @@ row-abstract: $(ROW_VIEW_FILES)
 # loaded gets the slow clock-to-output. Each session reads the stop's view of
 # its own corner.
 $(ROW_VIEWS)/raw/ring_row_%.lib: $(ROW_VIEWS_STAGE)/eco.odb $(ROW_VIEWS_STAGE)/bumps.toml flow/row/views.tcl flow/row/setup.tcl \
-		flow/row/corners.tcl $(wildcard constraints/row/*.sdc) $(ROW_STOP_VIEWS)
+		flow/row/corners.tcl $(wildcard constraints/row/*.sdc constraints/*.sdc) $(ROW_STOP_VIEWS)
 	@mkdir -p $(@D)
 	@test -f $(dir $(ROW_STOP_LIB))ring_stop_$(lastword $(subst _, ,$*)).lib \
 	    || { echo "row-abstract: no stop view $(dir $(ROW_STOP_LIB))ring_stop_$(lastword $(subst _, ,$*)).lib"; false; }
@@ -57,13 +57,13 @@ $(ROW_COMPARE_DIR)/ring_row_top_$(1).v: $(call compare_view,$(1)) scripts/handof
 	python3 scripts/handoff/rows_top.py --rows 1 $$< $$@
 
 $(ROW_COMPARE_DIR)/abstract_$(1).csv: $(ROW_COMPARE_DIR)/ring_row_top_$(1).v $(call compare_view,$(1)) \
-		scripts/handoff/compare_views.tcl $(wildcard constraints/row/*.sdc)
+		scripts/handoff/compare_views.tcl $(wildcard constraints/row/*.sdc constraints/*.sdc)
 	$$(ROW_COMPARE_ENV) COMPARE_SIDE=abstract COMPARE_MODE=$(call compare_mode,$(1)) COMPARE_CORNER=$(call compare_corner,$(1)) \
 	    COMPARE_ROW_LIB=$(call compare_view,$(1)) COMPARE_TOP=$$< \
 	    $$(TIMING) scripts/handoff/compare_views.tcl > $(ROW_COMPARE_DIR)/abstract_$(1).log 2>&1 \
 	    || { tail -5 $(ROW_COMPARE_DIR)/abstract_$(1).log; false; }
 
-$(ROW_COMPARE_DIR)/flat_$(1).csv: scripts/handoff/compare_views.tcl $(wildcard constraints/row/*.sdc) \
+$(ROW_COMPARE_DIR)/flat_$(1).csv: scripts/handoff/compare_views.tcl $(wildcard constraints/row/*.sdc constraints/*.sdc) \
 		$(ROW_FLAT_ROW)/layout/final.v $(ROW_FLAT_STOP)/layout/final.v
 	@mkdir -p $$(@D)
 	$$(ROW_COMPARE_ENV) COMPARE_SIDE=flat COMPARE_MODE=$(call compare_mode,$(1)) COMPARE_CORNER=$(call compare_corner,$(1)) \

@@ -103,13 +103,13 @@ $(HANDOFF_CHECK_DIR)/scan_row.txt: $(HANDOFF_DIR)/row/ring_row.scan_chains.txt $
 handoff_parts = $(subst _, ,$(notdir $(basename $(1))))
 handoff_sdc_env = HANDOFF_TOP=$(2) HANDOFF_RUN=$(3) HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) HANDOFF_SDC=constraints/$(1)/$(4).sdc \
 	HANDOFF_OUTPUT=$@ HANDOFF_ENDPOINTS=$(HANDOFF_CHECK_DIR)/$(1)_$(4)_$(5).unconstrained HANDOFF_LIBS="$(6)"
-$(HANDOFF_DIR)/stop/ring_stop_%.sdc: scripts/handoff/write_sdc.tcl $(wildcard constraints/stop/*.sdc) | $(HANDOFF_CHECK_DIR)
+$(HANDOFF_DIR)/stop/ring_stop_%.sdc: scripts/handoff/write_sdc.tcl $(wildcard constraints/stop/*.sdc constraints/*.sdc) | $(HANDOFF_CHECK_DIR)
 	@mkdir -p $(@D)
 	$(call handoff_sdc_env,stop,ring_stop,$(HANDOFF_STOP_RUN),$(word 3,$(call handoff_parts,$@)),$(word 4,$(call handoff_parts,$@)),$(HANDOFF_STOP_LIBS_$(word 4,$(call handoff_parts,$@)))) \
 	    openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_sdc.tcl > $(HANDOFF_CHECK_DIR)/write_stop_$*.log 2>&1 \
 	    || { grep -v 'STA-1212\|STA-1111\|STA-1140' $(HANDOFF_CHECK_DIR)/write_stop_$*.log | tail -5; false; }
 	grep -h '^Source SDC\|^Wrote' $(HANDOFF_CHECK_DIR)/write_stop_$*.log
-$(HANDOFF_DIR)/row/ring_row_%.sdc: scripts/handoff/write_sdc.tcl $(wildcard constraints/row/*.sdc) \
+$(HANDOFF_DIR)/row/ring_row_%.sdc: scripts/handoff/write_sdc.tcl $(wildcard constraints/row/*.sdc constraints/*.sdc) \
 		$(foreach corner,slow typical fast,$(HANDOFF_DIR)/stop/ring_stop_$(corner).lib) | $(HANDOFF_CHECK_DIR)
 	@mkdir -p $(@D)
 	$(call handoff_sdc_env,row,ring_row,$(HANDOFF_ROW_RUN),$(word 3,$(call handoff_parts,$@)),$(word 4,$(call handoff_parts,$@)),$(HANDOFF_ROW_LIBS_$(word 4,$(call handoff_parts,$@)))) \
