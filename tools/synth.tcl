@@ -22,7 +22,10 @@ link_design $top
 # metal change can move a version bit from one cell to the other.
 set_dont_touch [get_cells -quiet -hierarchical *u_revision_*.u_*]
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The level's constraints source the speed grade from the folder above theirs
+# (constraints/grade.sdc), and sign-off's helper from its own folder.
+set sdc_root [file normalize [file join [file dirname $::env(SYNTH_SDC)] ..]]
+read_sdc -read_dir $sdc_root -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Registers that hold under an enable go behind the kit's clock gate, where
 # the level asks for it, from SYNTH_CLOCK_GATE_MIN_BITS bits up. On the stop,
