@@ -11,17 +11,28 @@ THREADS := $(STOP_THREADS)
 
 include tools/tools.mk
 
+# Speed grade of the layouts (constraints/grade.sdc). Each level has one layout,
+# built at the 1.2 GHz grade's period and signed off at both grades: the
+# configurations signoff/stop.toml and signoff/row.toml judge it at 1.06 GHz,
+# signoff/stop_1200.toml and signoff/row_1200.toml at 1.2 GHz.
+LAYOUT_PERIOD_PS := 833
+
 # Kit: ASAP7, slow corner for synthesis and layout
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+# Synthesis maps to LVT and RVT. The layouts add SLVT, which only setup repair
+# and the clock tree's buffers take (flow/common/vt.tcl).
 VT_FLAVOURS := LVT RVT
+LAYOUT_VT_FLAVOURS := $(VT_FLAVOURS) SLVT
 vt_letter = $(patsubst %VT,%,$(1))
-CELL_LEFS := $(foreach vt,$(VT_FLAVOURS) RVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_letter,$(vt))_1x_220121a.lef)
+CELL_LEFS := $(foreach vt,$(LAYOUT_VT_FLAVOURS) RVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_letter,$(vt))_1x_220121a.lef)
 CELL_LEFS := $(sort $(CELL_LEFS))
 CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
-SLOW_CELL_LIBS := $(foreach vt,$(sort $(VT_FLAVOURS) RVT),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+vt_libs = $(foreach vt,$(sort $(1) RVT),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SYNTH_SLOW_CELL_LIBS := $(call vt_libs,$(VT_FLAVOURS))
+SLOW_CELL_LIBS := $(call vt_libs,$(LAYOUT_VT_FLAVOURS))
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
 
@@ -54,9 +65,9 @@ STOP_MODES := func mbist shift capture
 STOP_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/stop/setup.tcl
 # Register sets of 16 bits and more that hold under one enable go behind clock gates.
 STOP_CLOCK_GATE_MIN_BITS := 16
-STOP_SETTINGS := $(THREADS) $(VT_FLAVOURS) $(SYNTH_DONT_USE) gates=$(STOP_CLOCK_GATE_MIN_BITS)
+STOP_SETTINGS := $(THREADS) $(VT_FLAVOURS) $(LAYOUT_VT_FLAVOURS) $(SYNTH_DONT_USE) gates=$(STOP_CLOCK_GATE_MIN_BITS) period=$(LAYOUT_PERIOD_PS)
 
-stop_env = STAGE_DIR=$(STOP_BUILD) LAYOUT_SDC=$(STOP_LAYOUT_SDC)
+stop_env = STAGE_DIR=$(STOP_BUILD) LAYOUT_SDC=$(STOP_LAYOUT_SDC) CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS)
 
 # A row target passes its own THREADS down to the stop targets it needs, and the
 # stop's layouts change with the count, so every stop target keeps the stop's.
@@ -79,8 +90,8 @@ stop-place-detail stop-place: $(STOP_BUILD)/place_detail.odb
 $(STOP_BUILD)/synth.v: $(STOP_BUILD)/stamps/synth.md5
 	@mkdir -p $(STOP_BUILD)/logs $(STOP_BUILD)/reports
 	rm -rf $(STOP_BUILD)/synth_stages
-	SYNTH_TOP=$(STOP_TOP) SYNTH_NETLIST=$@.new SYNTH_THREADS=$(THREADS) \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
+	CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) SYNTH_TOP=$(STOP_TOP) SYNTH_NETLIST=$@.new SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CELL_LIBS='$(SYNTH_SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
 	SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SYNTH_RTL='$(STOP_RTL)' \
 	SYNTH_SDC=$(STOP_SYNTH_SDC) SYNTH_STAGES=$(STOP_BUILD)/synth_stages SYNTH_CLOCK_GATE_MIN_BITS=$(STOP_CLOCK_GATE_MIN_BITS) \
 	$(SYNTHESIZE) > $(STOP_BUILD)/logs/synth.log 2>&1
@@ -158,7 +169,7 @@ ci-stop:
 # Stop back end: clock tree, routing, fill, GDS and the row's views
 FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
-CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_letter,$(vt))_220121a.gds)
+CELL_GDS := $(foreach vt,$(LAYOUT_VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_letter,$(vt))_220121a.gds)
 export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS CELL_GDS
 
 STOP_VIEWS := $(STOP_BUILD)/views
@@ -236,14 +247,6 @@ signoff/stop.scan_chains.txt: $(STOP_BUILD)/place_global.odb
 	  cat $(STOP_BUILD)/scan_chains.txt; } > $@.new
 	mv $@.new $@
 
-# Whole sign-off of the final stop. A trial of the release's layouts passes
-# SIGNOFF_RECORD=--record, so that runs/signoff.csv holds its figures.
-SIGNOFF_RECORD ?=
-stop-signoff: $(STOP_BUILD)/final.gds
-	signoff run signoff/stop.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stop-full -j $(THREADS) \
-	    > $(STOP_BUILD)/reports/signoff.rpt 2>&1 || { tail -8 $(STOP_BUILD)/reports/signoff.rpt; false; }
-	tail -3 $(STOP_BUILD)/reports/signoff.rpt
-
 # ---------------------------------------------------------------------------
 # Row level
 
@@ -289,42 +292,86 @@ test-early-row: row-early
 # Sign-off: every level from the sources to GDS, then the sign-off command and
 # the project's own checks. Each step runs even when an earlier one fails.
 
-.PHONY: signoff stop-traffic row-traffic stop-release row-release
-SIGNOFF_LAYOUT_STEPS := stop stop-signoff row-gds
-SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic row-flat-timing row-abstract row-bump-grid row-view-compare row-view-compare-selftest row-abutment \
-	sim-netlist targets targets-selftest gate-report handoff
-SIGNOFF_RELEASE_STEPS := stop-release row-release
-
-# The layouts and the row's whole run, then the release runs beside the other
-# checks, since none of them builds anything that another reads.
-signoff:
-	@scripts/run_tests.sh $(SIGNOFF_LAYOUT_STEPS); layout=$$?; \
-	scripts/run_tests.sh row-signoff; whole=$$?; \
-	scripts/run_tests.sh $(SIGNOFF_RELEASE_STEPS) > $(BUILD)/signoff-release-steps.txt 2>&1 & release=$$!; \
-	scripts/run_tests.sh $(SIGNOFF_CHECK_STEPS); checks=$$?; \
-	wait $$release; released=$$?; cat $(BUILD)/signoff-release-steps.txt; \
-	test $$layout -eq 0 -a $$whole -eq 0 -a $$checks -eq 0 -a $$released -eq 0
-
-# IR at the uniform-traffic workload, beside the whole runs' MBIST window
+# Whole runs of each level at each speed grade, on the same layouts: the
+# configurations stop and row judge them at 1.06 GHz, stop_1200 and row_1200
+# at 1.2 GHz. A trial of the release's layouts passes SIGNOFF_RECORD=--record,
+# so that runs/signoff.csv holds its figures. The traffic runs take power and
+# IR in the uniform-traffic window, beside the whole runs' MBIST window, and
+# the release runs add the release bars.
+SIGNOFF_RECORD ?=
+GRADES := 1060 1200
+grade_suffix = $(if $(filter 1200,$(1)),_1200,)
 TRAFFIC_WINDOW := -D power_workload=test=workload -D power_from=uniform_traffic_start_ns -D power_to=uniform_traffic_end_ns
-stop-traffic:
-	signoff run signoff/stop.toml --only power,ir $(TRAFFIC_WINDOW) --out $(BUILD)/signoff/stop-traffic -j $(THREADS) \
-	    > $(STOP_BUILD)/reports/traffic.rpt 2>&1 || { tail -8 $(STOP_BUILD)/reports/traffic.rpt; false; }
-	tail -3 $(STOP_BUILD)/reports/traffic.rpt
-row-traffic:
-	signoff run signoff/row.toml --only power,ir $(TRAFFIC_WINDOW) --out $(BUILD)/signoff/row-traffic -j $(ROW_BACK_THREADS) \
-	    > $(ROW_DIR)/reports/traffic.rpt 2>&1 || { tail -8 $(ROW_DIR)/reports/traffic.rpt; false; }
-	tail -3 $(ROW_DIR)/reports/traffic.rpt
 
-# The release bars at both levels, on the same layouts
-stop-release:
-	signoff run signoff/stop.toml --release --out $(BUILD)/signoff/stop-release -j $(THREADS) \
-	    > $(STOP_BUILD)/reports/release.rpt 2>&1 || { tail -8 $(STOP_BUILD)/reports/release.rpt; false; }
-	tail -3 $(STOP_BUILD)/reports/release.rpt
-row-release:
-	signoff run signoff/row.toml --release --out $(BUILD)/signoff/row-release -j $(ROW_BACK_THREADS) \
-	    > $(ROW_DIR)/reports/release.rpt 2>&1 || { tail -8 $(ROW_DIR)/reports/release.rpt; false; }
-	tail -3 $(ROW_DIR)/reports/release.rpt
+# $(1): the configuration's suffix, $(2): the report's
+define grade_runs
+.PHONY: stop$(1)-signoff row$(1)-signoff stop$(1)-traffic row$(1)-traffic stop$(1)-release row$(1)-release
+stop$(1)-signoff: $$(STOP_BUILD)/final.gds
+	signoff run signoff/stop$(1).toml $$(SIGNOFF_RECORD) --out $$(BUILD)/signoff/stop$(1)-full -j $$(THREADS) \
+	    > $$(STOP_BUILD)/reports/signoff$(2).rpt 2>&1 || { tail -8 $$(STOP_BUILD)/reports/signoff$(2).rpt; false; }
+	tail -3 $$(STOP_BUILD)/reports/signoff$(2).rpt
+row$(1)-signoff: $$(ROW_DIR)/final.gds
+	signoff run signoff/row$(1).toml $$(SIGNOFF_RECORD) --out $$(BUILD)/signoff/row$(1)-full -j $$(ROW_BACK_THREADS) \
+	    > $$(ROW_DIR)/reports/signoff$(2).rpt 2>&1 || { tail -8 $$(ROW_DIR)/reports/signoff$(2).rpt; false; }
+	tail -3 $$(ROW_DIR)/reports/signoff$(2).rpt
+stop$(1)-traffic:
+	signoff run signoff/stop$(1).toml --only power,ir $$(TRAFFIC_WINDOW) --out $$(BUILD)/signoff/stop$(1)-traffic -j $$(THREADS) \
+	    > $$(STOP_BUILD)/reports/traffic$(2).rpt 2>&1 || { tail -8 $$(STOP_BUILD)/reports/traffic$(2).rpt; false; }
+	tail -3 $$(STOP_BUILD)/reports/traffic$(2).rpt
+row$(1)-traffic:
+	signoff run signoff/row$(1).toml --only power,ir $$(TRAFFIC_WINDOW) --out $$(BUILD)/signoff/row$(1)-traffic -j $$(ROW_BACK_THREADS) \
+	    > $$(ROW_DIR)/reports/traffic$(2).rpt 2>&1 || { tail -8 $$(ROW_DIR)/reports/traffic$(2).rpt; false; }
+	tail -3 $$(ROW_DIR)/reports/traffic$(2).rpt
+stop$(1)-release:
+	signoff run signoff/stop$(1).toml --release --out $$(BUILD)/signoff/stop$(1)-release -j $$(THREADS) \
+	    > $$(STOP_BUILD)/reports/release$(2).rpt 2>&1 || { tail -8 $$(STOP_BUILD)/reports/release$(2).rpt; false; }
+	tail -3 $$(STOP_BUILD)/reports/release$(2).rpt
+row$(1)-release:
+	signoff run signoff/row$(1).toml --release --out $$(BUILD)/signoff/row$(1)-release -j $$(ROW_BACK_THREADS) \
+	    > $$(ROW_DIR)/reports/release$(2).rpt 2>&1 || { tail -8 $$(ROW_DIR)/reports/release$(2).rpt; false; }
+	tail -3 $$(ROW_DIR)/reports/release$(2).rpt
+endef
+$(eval $(call grade_runs,,))
+$(eval $(call grade_runs,_1200,_1200))
+
+# The own checks that read a grade's runs, at 1.2 GHz
+.PHONY: row-flat-timing-1200 gate-report-1200
+row-flat-timing-1200:
+	CLK_PERIOD_PS=833 $(MAKE) --no-print-directory row-flat-timing ROW_FLAT_ROW=$(BUILD)/signoff/row_1200-full \
+	    ROW_FLAT_STOP=$(BUILD)/signoff/stop_1200-full ROW_FLAT_DIR=$(ROW_DIR)/flat_1200
+gate-report-1200:
+	CLK_PERIOD_PS=833 $(MAKE) --no-print-directory gate-report GATES_DIR=$(BUILD)/gates_1200 \
+	    GATES_STOP_RUN=$(BUILD)/signoff/stop_1200-full GATES_ROW_RUN=$(BUILD)/signoff/row_1200-full
+
+# Sign-off: every level from the sources to GDS, then the sign-off command and
+# the project's own checks. Each step runs even when an earlier one fails.
+.PHONY: signoff
+SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic \
+	stop_1200-traffic row_1200-traffic row-flat-timing row-flat-timing-1200 row-abstract row-bump-grid \
+	row-view-compare row-view-compare-selftest row-abutment sim-netlist targets targets-selftest gate-report \
+	gate-report-1200 handoff
+
+# The stop's layout; its whole runs at both grades beside the row's layout;
+# the row's whole runs at both grades side by side; then the release runs of
+# each grade beside the other checks, since none of them builds anything that
+# another reads.
+signoff:
+	@scripts/run_tests.sh stop; layout=$$?; \
+	scripts/run_tests.sh stop-signoff > $(BUILD)/signoff-stop-steps.txt 2>&1 & stop=$$!; \
+	scripts/run_tests.sh stop_1200-signoff > $(BUILD)/signoff-stop_1200-steps.txt 2>&1 & stop_1200=$$!; \
+	scripts/run_tests.sh row-gds; row_layout=$$?; \
+	wait $$stop; stop_whole=$$?; wait $$stop_1200; stop_1200_whole=$$?; \
+	cat $(BUILD)/signoff-stop-steps.txt $(BUILD)/signoff-stop_1200-steps.txt; \
+	scripts/run_tests.sh row-signoff > $(BUILD)/signoff-row-steps.txt 2>&1 & row=$$!; \
+	scripts/run_tests.sh row_1200-signoff; row_1200_whole=$$?; \
+	wait $$row; row_whole=$$?; cat $(BUILD)/signoff-row-steps.txt; \
+	scripts/run_tests.sh stop-release row-release > $(BUILD)/signoff-release-steps.txt 2>&1 & release=$$!; \
+	scripts/run_tests.sh stop_1200-release row_1200-release > $(BUILD)/signoff-release_1200-steps.txt 2>&1 & release_1200=$$!; \
+	scripts/run_tests.sh $(SIGNOFF_CHECK_STEPS); checks=$$?; \
+	wait $$release; released=$$?; wait $$release_1200; released_1200=$$?; \
+	cat $(BUILD)/signoff-release-steps.txt $(BUILD)/signoff-release_1200-steps.txt; \
+	test $$layout -eq 0 -a $$row_layout -eq 0 -a $$stop_whole -eq 0 -a $$stop_1200_whole -eq 0 \
+	    -a $$row_whole -eq 0 -a $$row_1200_whole -eq 0 -a $$checks -eq 0 -a $$released -eq 0 -a $$released_1200 -eq 0
 
 # ---------------------------------------------------------------------------
 # Hand-off set for chip integration (scripts/handoff/handoff.mk)

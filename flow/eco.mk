@@ -6,6 +6,10 @@
 # signoff exits 1 when an item fails, which is what the ECO is for, so only a
 # higher code stops here. eco_items.py fails on a report that lacks the checks.
 
+# The layouts are built at the 1.2 GHz grade, so the check reads that grade's
+# configurations; hold is judged alike at both.
+STOP_LAYOUT_CONFIG := signoff/stop_1200.toml
+ROW_LAYOUT_CONFIG := signoff/row_1200.toml
 STOP_ECO_CHECK := $(BUILD)/signoff/stop-eco-check
 ROW_ECO_CHECK := $(BUILD)/signoff/row-eco-check
 
@@ -19,7 +23,7 @@ stop-eco: $(STOP_BUILD)/eco.odb
 
 $(STOP_BUILD)/eco_items.tsv: $(STOP_BUILD)/final.odb scripts/eco_items.py
 	@mkdir -p $(STOP_BUILD)/reports
-	signoff run signoff/stop.toml --only slack,electrical -D stop_def=$(STOP_BUILD)/final.def \
+	signoff run $(STOP_LAYOUT_CONFIG) --only slack,electrical -D stop_def=$(STOP_BUILD)/final.def \
 	    --out $(STOP_ECO_CHECK) -j $(THREADS) > $(STOP_BUILD)/reports/eco_check.rpt 2>&1; \
 	    test $$? -le 1 || { tail -8 $(STOP_BUILD)/reports/eco_check.rpt; false; }
 	python3 scripts/eco_items.py $(STOP_ECO_CHECK)/report.json $@.new
@@ -39,7 +43,7 @@ row-eco: $(ROW_DIR)/eco.odb
 
 $(ROW_DIR)/eco_items.tsv: $(ROW_DIR)/final.odb scripts/eco_items.py
 	@mkdir -p $(ROW_DIR)/reports
-	signoff run signoff/row.toml --only slack,electrical -D row_def=$(ROW_DIR)/final.def $(ROW_EARLY_VIEWS) \
+	signoff run $(ROW_LAYOUT_CONFIG) --only slack,electrical -D row_def=$(ROW_DIR)/final.def $(ROW_EARLY_VIEWS) \
 	    --out $(ROW_ECO_CHECK) -j $(ROW_BACK_THREADS) > $(ROW_DIR)/reports/eco_check.rpt 2>&1; \
 	    test $$? -le 1 || { tail -8 $(ROW_DIR)/reports/eco_check.rpt; false; }
 	python3 scripts/eco_items.py $(ROW_ECO_CHECK)/report.json $@.new

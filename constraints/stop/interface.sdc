@@ -78,7 +78,9 @@ set_output_delay {*}$outside -min -$output_hold [get_ports east_scan_out*]
 set tile_inputs [get_ports {tile_inject_valid tile_inject_flit* tile_eject_credit* tile_eject_ready}]
 set tile_outputs [get_ports {tile_inject_credit* tile_inject_ready tile_inject_limit* tile_eject_valid tile_eject_flit*}]
 set_input_delay {*}$outside -max $tile_budget $tile_inputs
-set_input_delay {*}$outside -min 0 $tile_inputs
+# The tile inputs may change as early as the offset before the stop's mean
+# arrival, which the stop's own hold repair covers.
+set_input_delay {*}$outside -min [expr {-$tile_clock_offset}] $tile_inputs
 set_output_delay {*}$outside -max $tile_budget $tile_outputs
 set_output_delay {*}$outside -min -$output_hold $tile_outputs
 

@@ -41,13 +41,13 @@ ROW_NETLIST := $(ROW_DIR)/synth/ring_row.v
 ROW_MACRO_LIBS := $(ROW_STOP_LIB) $(ROW_LIB_DIR)/fakeregfile_64x64.lib
 ROW_LAYOUT_ENV := TECH_LEF=$(ROW_TECH_LEF) CELL_LEFS="$(ROW_CELL_LEFS)" MACRO_LEFS="$(ROW_STOP_LEF)" \
 	CELL_LIBS="$(ROW_CELL_LIBS)" MACRO_LIBS="$(ROW_MACRO_LIBS)" PLATFORM_DIR=$(ROW_PLATFORM) \
-	STAGE_DIR=$(ROW_DIR) NETLIST=$(ROW_NETLIST) LAYOUT_SDC=constraints/row/func.sdc \
+	STAGE_DIR=$(ROW_DIR) NETLIST=$(ROW_NETLIST) LAYOUT_SDC=constraints/row/func.sdc CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) \
 	DONT_USE="$(ROW_DONT_USE)" STOP_TYPICAL_ONLY=$(if $(filter $(ROW_DIR)/provisional/%,$(ROW_STOP_LIB)),1,0)
 
 # A stamp is rewritten only when the checksum of its inputs and settings changes.
 ROW_CLOCK_GATE_MIN_BITS := 16
 ROW_CLOCK_GATE_NAMES := u_counters.*
-ROW_SETTINGS = $(ROW_VT) $(ROW_DONT_USE) $(ROW_THREADS) gates=$(ROW_CLOCK_GATE_MIN_BITS):$(ROW_CLOCK_GATE_NAMES)
+ROW_SETTINGS = $(ROW_VT) $(ROW_DONT_USE) $(ROW_THREADS) gates=$(ROW_CLOCK_GATE_MIN_BITS):$(ROW_CLOCK_GATE_NAMES) period=$(LAYOUT_PERIOD_PS)
 define row_stamp
 @mkdir -p $(@D)
 @{ sha256sum $(1) && echo '$(ROW_SETTINGS)'; } | sha256sum > $@.new
@@ -76,7 +76,7 @@ $(ROW_DIR)/synth.stamp: ROW_ALWAYS $(ROW_STOP_LEF) $(ROW_STOP_LIB)
 
 $(ROW_NETLIST): $(ROW_DIR)/synth.stamp
 	@mkdir -p $(@D)
-	SYNTH_TOP=ring_row SYNTH_NETLIST=$@ SYNTH_THREADS=$(ROW_THREADS) SYNTH_DONT_USE="$(ROW_DONT_USE)" \
+	CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) SYNTH_TOP=ring_row SYNTH_NETLIST=$@ SYNTH_THREADS=$(ROW_THREADS) SYNTH_DONT_USE="$(ROW_DONT_USE)" \
 	SYNTH_CELL_LIBS="$(ROW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(ROW_MACRO_LIBS)" \
 	SYNTH_LEFS="$(ROW_TECH_LEF) $(ROW_CELL_LEFS) $(ROW_STOP_LEF)" SYNTH_RTL="$(ROW_RTL)" \
 	SYNTH_SDC=constraints/row/func.sdc SYNTH_STAGES=$(ROW_DIR)/synth/stages \
@@ -187,7 +187,7 @@ ROW_BACK_THREADS := 6
 ROW_BACK_ENV = $(ROW_LAYOUT_ENV) LAYOUT_SDC=constraints/row/layout.sdc
 ROW_BACK_COMMON := $(ROW_COMMON) flow/common/hold_cells.tcl flow/common/power_recovery.tcl flow/row/corners.tcl flow/stop/report_stage.tcl flow/common/report_cells.tcl \
 	$(wildcard constraints/row/*.sdc constraints/*.sdc)
-ROW_STOP_VIEWS := $(wildcard build/stop/views/ring_stop_*.lib)
+ROW_STOP_VIEWS := $(wildcard build/stop/views/ring_stop_*.lib build/stop/views/ring_stop_insertion_*.txt)
 $(ROW_DIR)/cts.odb $(ROW_DIR)/route_detail.odb $(ROW_DIR)/final.odb: THREADS = $(ROW_BACK_THREADS)
 
 # The back end is built on the stop's own views only. make looks for them when
@@ -254,11 +254,7 @@ runs/row-route.png: $(ROW_DIR)/eco.odb flow/common/picture.tcl
 	$(ROW_BACK_ENV) PICTURE_DEF=$(ROW_DIR)/eco.def PICTURE=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -threads 1 -exit flow/common/picture.tcl > $(ROW_DIR)/picture.log 2>&1
 
-# Whole sign-off of the final row
-row-signoff: $(ROW_DIR)/final.gds
-	signoff run signoff/row.toml $(SIGNOFF_RECORD) --out build/signoff/row-full -j $(ROW_BACK_THREADS) \
-	    > $(ROW_DIR)/reports/signoff.rpt 2>&1 || { tail -8 $(ROW_DIR)/reports/signoff.rpt; false; }
-	tail -3 $(ROW_DIR)/reports/signoff.rpt
+# The row's whole runs at each grade are in the Makefile, beside the stop's.
 
 # Flat timing across the hierarchy: the row's and the stop's final netlists and
 # parasitics from their sign-off runs, every mode at the slow and fast corners,

@@ -12,11 +12,14 @@ read_sdc $::env(LAYOUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
+source flow/common/vt.tcl
+restrict_slvt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # tree
-# LVT buffers and leaves of 40 flops keep the insertion near 165 ps at the slow
-# corner, against about 235 ps with the default RVT cells and smaller leaves.
+# LVT buffers and leaves of 40 flops kept the insertion near 165 ps at the slow
+# corner after the tree, against about 235 ps with the default RVT cells and
+# smaller leaves.
 # The leaf stage was the slowest (38 to 46 ps from a BUFx12f into 40 clock
 # pins), so the leaves are driven by BUFx16f, which took 4.5 ps off the mean
 # arrival of the 148.5 um tall stop.
@@ -29,9 +32,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # builder, which stops on a kept flop (ODB-0370), and rejoin it after.
 set spare_flops [spare_flops]
 foreach flop $spare_flops { $flop setDoNotTouch 0 }
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -max_skew 20 -sink_clustering_size 40 -sink_clustering_buffer BUFx16f_ASAP7_75t_L \
+# At 1.2 GHz the tree's buffers are SLVT: with LVT ones the routed stop's mean
+# register arrival was 185.7 ps at the slow corner in sign-off, against the
+# clock target of 135 to 165 ps.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_buffer_cells [get_lib_cells [lmap name $clock_buffers { string cat */ $name }]]
+unset_dont_use $clock_buffer_cells
+clock_tree_synthesis -max_skew 20 -sink_clustering_size 40 -sink_clustering_buffer BUFx16f_ASAP7_75t_SL \
     -buf_list $clock_buffers
+set_dont_use $clock_buffer_cells
 foreach flop $spare_flops { $flop setDoNotTouch 1 }
 
 # constraints again, with port budgets on the built tree
@@ -58,7 +67,7 @@ report_stage tree
 # repair
 # Hold is repaired with scan_en free, so shift paths get their padding too.
 repair_design
-repair_timing -setup -setup_margin 10
+with_slvt { repair_timing -setup -setup_margin 20 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -15,6 +15,8 @@ read_sdc -mode layout $::env(LAYOUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
+source flow/common/vt.tcl
+restrict_slvt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] low high
 
@@ -49,13 +51,15 @@ if {[llength [failing_items hold]] && ![llength [failing_items hold_end]]} {
 }
 
 # margins
-# Setup is repaired only where sign-off saw a miss, and then past the flow's
-# own 5 ps by the worst miss. Hold is mended end by end, further down.
-set setup_margin 5
+# Setup is repaired where sign-off saw a miss, or where the worst slack is
+# short of the release's +10 ps: to 15 ps, 5 ps past that target, and further
+# by the worst miss. Hold is mended end by end, further down.
+set setup_target 15
+set setup_margin $setup_target
 set modes {}
 foreach item [failing_items setup] {
     lassign $item mode corner value
-    set setup_margin [expr {max($setup_margin, 5 + int(ceil(-1000.0 * $value)))}]
+    set setup_margin [expr {max($setup_margin, $setup_target + int(ceil(-1000.0 * $value)))}]
     if {$mode ni $modes} { lappend modes $mode }
 }
 foreach item [concat [failing_items hold] [failing_items hold_end]] {
@@ -200,7 +204,11 @@ set hold_guard 2.0
 # power recovery: the worst setup slack that it leaves in this session, and the
 # sizes that a clock buffer behind a gate may step down through
 set recover_margin 25
-set gated_clock_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# The tree's buffers are SLVT (flow/stop/clock.tcl), and a repair may leave LVT
+# ones; each steps down within its own flavour.
+set gated_clock_sizes [lmap flavour {SL L} {
+    lmap size {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx4f} { string cat $size _ASAP7_75t_ $flavour }
+}]
 set hold_cell_name BUFx2_ASAP7_75t_R
 set hold_cell [lindex [get_lib_cells */$hold_cell_name] 0]
 set hold_cells_per_end 6
@@ -358,8 +366,8 @@ if {[llength [concat [failing_items slew] [failing_items capacitance] [failing_i
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 dict set changes design [cell_changes $cells_before]
-if {[llength [failing_items setup]]} {
-    repair_timing -setup -setup_margin $setup_margin
+if {[llength [failing_items setup]] || $setup_before < $setup_target} {
+    with_slvt { repair_timing -setup -setup_margin $setup_margin }
 }
 dict set changes setup [cell_changes $cells_before]
 # power recovery after routing (flow/common/power_recovery.tcl): data cells
@@ -367,7 +375,10 @@ dict set changes setup [cell_changes $cells_before]
 # new sizes leave under the hold floor joins the ends to mend.
 set mean_before [mean_clock_arrival clk fast]
 recover_data_cells $recover_margin
-shrink_gated_clock_buffers $gated_clock_sizes $recover_margin $hold_floor
+# The clock's spread stays within 24 ps, a picosecond inside the stop's skew
+# target of 25 ps, since the shrinking only ever delays the gated registers.
+set recover_skew_bound 24.0
+shrink_gated_clock_buffers $gated_clock_sizes $recover_margin $hold_floor $recover_skew_bound
 dict set changes recover [cell_changes $cells_before]
 slack_lines recovered
 # The port budgets count from the register nearest the mean clock arrival,
@@ -484,7 +495,7 @@ puts "Router: $violations violations left, $wiring_faults wiring faults, [llengt
 
 # fill and supply
 set fillers {}
-foreach flavour {R L} {
+foreach flavour {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$flavour }
 }
 filler_placement $fillers

@@ -14,7 +14,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # fill and supply
 # Each flavour needs fill of its own implant.
 set fillers {}
-foreach flavour {R L} {
+foreach flavour {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$flavour }
 }
 filler_placement $fillers

@@ -9,6 +9,8 @@ read_db $::env(STAGE_DIR)/place_global.odb
 read_sdc $::env(LAYOUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+source flow/common/vt.tcl
+restrict_slvt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # A buffer at every port, then trees for scan_en, rst_n and other wide nets, and slew and load repair

@@ -12,6 +12,8 @@ read_sdc $::env(LAYOUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
+source flow/common/vt.tcl
+restrict_slvt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $::env(STAGE_DIR)/reports

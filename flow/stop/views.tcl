@@ -25,6 +25,16 @@ report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 
 write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+
+# The stop's insertion delay behind its clock pin at this corner: the mean
+# arrival at its registers, with the pin at 0 since no driving cell is set.
+# The row matches its taps to it (flow/row/clock.tcl).
+set insertion [mean_clock_arrival clk]
+if {![string is double -strict $insertion] || $insertion <= 0} { error "no clock insertion at $corner: $insertion" }
+set channel [open $views/${top}_insertion_$corner.txt w]
+puts $channel [format %.1f $insertion]
+close $channel
+puts [format "Views: insertion behind the clock pin at %s %.1f ps" $corner $insertion]
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
 }
