@@ -42,12 +42,13 @@ export DONT_USE = $(SYNTH_DONT_USE)
 
 # Content stamps. A stage is redone when the content of its inputs or its settings
 # change, not their dates, because a checkout lays every file anew.
-# $(call content_stamp,STAMP,FILES,SETTINGS)
+# $(call content_stamp,STAMP,FILES,SETTINGS). The new sum goes to a file of the
+# shell's own, so that make runs side by side may check one stamp at once.
 define content_stamp
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2) && echo '$(3)'; } > $$@.new || { rm -f $$@.new; false; }
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { md5sum $(2) && echo '$(3)'; } > $$$$new || { rm -f $$$$new; false; }; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))

@@ -18,10 +18,14 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+if {[dict size $stop_insertion] != 2} {
+    error "the stop's insertion behind its clock pin is not written at both corners (build/stop/views/ring_stop_insertion_*.txt)"
+}
 
 # A tile port's net is a micron of wire from its pin to its buffer in the
 # margin above the stops. Repair is kept off it, so that nothing else joins it.
 set_dont_touch [get_nets -of_objects [get_ports tile_*]]
+set_dont_touch [tile_port_buffers]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -172,6 +176,123 @@ for {set round 0} {$round < 24} {incr round} {
 }
 puts "Clock trunk: taps matched in $round rounds"
 
+# gated branches balanced against their taps
+# The tree builder builds each gate's branch but does not balance it against
+# its tap's other registers: in release 1.4 the registers behind the counters'
+# gates saw clk some 60 ps after the rest of the strip, and the port budgets
+# counted from one of them. Each gate's clock pin moves up its tap's tree to
+# the net whose arrival brings its registers' mean nearest the tap's mean at
+# the slow corner, or takes delay cells ahead of it where the branch is early.
+# A tree buffer that is left without loads goes. A step is taken only where
+# it brings the gap nearer zero: moving up a level saves some 25 ps and a
+# delay cell adds some 28 ps, so a gate stays within about half a step of its
+# tap. Rounds repeat until a round changes nothing.
+proc gate_registers {gate} {
+    set pins {}
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } else {
+                    lappend pins [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+        set front $next
+    }
+    return $pins
+}
+# The nets from a gate's clock pin up to its tap, nearest first, each with its
+# driver's output pin
+proc nets_to_tap {gate stop} {
+    set found {}
+    set net [[$gate findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        lappend found [list $net [get_pins [string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]]
+        if {[$net getName] eq "clk_tap_${stop}_out"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $found
+}
+proc remove_unloaded_clock_buffers {} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+            if {$output ne "NULL"} { odb::dbNet_destroy $output }
+            odb::dbInst_destroy $inst
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {[dict exists $tap_of $name]} { lappend gates $inst }
+}
+set gate_delay_count 0
+set gate_delay_step 28.0
+for {set round 0} {$round < 8} {incr round} {
+    set tap_means {}
+    dict for {stop values} [dict get [tap_arrivals] slow] { dict set tap_means $stop [mean $values] }
+    set moved 0
+    set worst 0.0
+    foreach gate $gates {
+        set name [string map {\\ ""} [$gate getName]]
+        set stop [dict get $tap_of $name]
+        set pins [gate_registers $gate]
+        if {![llength $pins]} continue
+        set late [expr {[mean [lmap pin $pins { clock_arrival $pin slow }]] - [dict get $tap_means $stop]}]
+        set worst [expr {max($worst, abs($late))}]
+        if {abs($late) <= $tap_tolerance} continue
+        set clock_pin [get_pins $name/CLK]
+        if {$late < 0} {
+            # early: a delay cell ahead of the gate, where it leaves the gap smaller
+            if {abs($late + $gate_delay_step) >= abs($late)} continue
+            insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin \
+                -buffer_name clk_gate_delay_$gate_delay_count -net_name clk_gate_wire_$gate_delay_count
+            incr gate_delay_count
+            incr moved
+            continue
+        }
+        # late: the net up the tree that leaves the smallest gap, if smaller
+        set now [clock_arrival $clock_pin slow]
+        set best ""
+        set best_gap [expr {abs($late)}]
+        foreach candidate [lrange [nets_to_tap $gate $stop] 1 end] {
+            lassign $candidate net driver
+            set gap [expr {abs($late - ($now - [clock_arrival $driver slow]))}]
+            if {$gap < $best_gap} { set best $net; set best_gap $gap }
+        }
+        if {$best eq ""} continue
+        set iterm [$gate findITerm CLK]
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+    }
+    set removed [remove_unloaded_clock_buffers]
+    puts [format "Clock gates: round %d, %d of %d gates moved or delayed, %d tree buffers removed, worst gap %.1f ps before" \
+        $round $moved [llength $gates] $removed $worst]
+    if {!$moved} break
+    estimate_parasitics -placement
+}
+
 # pclk and tck delayed to clk
 # In shift and capture the tester drives all three clock pins from one clock,
 # so the paths between the domains hold only if the pclk and tck registers see
@@ -205,7 +326,7 @@ report_stage tree
 # repair
 # Hold is repaired with scan_en free, so shift paths get their padding too.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 repair_hold_with_hold_cells -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement

@@ -55,7 +55,34 @@ proc report_clock_arrivals {label} {
             $label $scene [tcl::mathfunc::min {*}$stop_registers] [tcl::mathfunc::max {*}$stop_registers] \
             [tcl::mathfunc::min {*}$top_registers] [tcl::mathfunc::max {*}$top_registers] \
             [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+        # The registers behind the gates against the taps' other registers, and
+        # the offset of the row's mean register arrival, from which its port
+        # budgets count, from the stops' registers (the row's clock target)
+        set gated [dict get [gated_arrivals] $scene]
+        set row_mean [mean [concat $top_registers $gated]]
+        if {[llength $gated]} {
+            puts [format "Clock %s %s: %d registers behind gates %.1f to %.1f ps, mean %.1f ps, %+.1f ps from the taps' other registers" \
+                $label $scene [llength $gated] [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated] [mean $gated] \
+                [expr {[mean $gated] - [mean $top_registers]}]]
+        }
+        puts [format "Clock %s %s: offset of the row's mean register arrival (%.1f ps) from the stops' registers (mean %.1f ps) %+.1f ps" \
+            $label $scene $row_mean [mean $stop_registers] [expr {$row_mean - [mean $stop_registers]}]]
     }
+}
+
+# {scene {arrivals of the top's clk registers behind clock gates}}
+proc gated_arrivals {} {
+    global gated_sinks
+    set found {}
+    dict for {scene pins} [::clock_arrival::sinks clk] {
+        dict set found $scene {}
+        dict for {pin latency} $pins {
+            if {[dict exists $gated_sinks [string map {\\ ""} [get_full_name [$pin instance]]]]} {
+                dict lappend found $scene $latency
+            }
+        }
+    }
+    return $found
 }
 
 # Tap of each clk register, found by walking its clock net back to a tap

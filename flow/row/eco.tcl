@@ -26,6 +26,7 @@ set block [ord::get_db_block]
 # before their wires are laid anew.
 set tile_nets [get_nets -of_objects [get_ports tile_*]]
 set_dont_touch $tile_nets
+set_dont_touch [tile_port_buffers]
 
 # sign-off's items
 set items_file [open $::env(ECO_ITEMS)]
@@ -56,11 +57,15 @@ if {[llength [failing_items hold]] && ![llength [failing_items hold_end]]} {
 # margins
 # Setup is repaired only where sign-off saw a miss, and then past the flow's
 # own 5 ps by the worst miss. Hold is mended end by end, further down.
-set setup_margin 5
+# Setup is repaired where sign-off saw a miss, or where the worst slack is
+# short of the release's +10 ps: to 15 ps, 5 ps past that target, and further
+# by the worst miss.
+set setup_target 15
+set setup_margin $setup_target
 set modes {}
 foreach item [failing_items setup] {
     lassign $item mode corner value
-    set setup_margin [expr {max($setup_margin, 5 + int(ceil(-1000.0 * $value)))}]
+    set setup_margin [expr {max($setup_margin, $setup_target + int(ceil(-1000.0 * $value)))}]
     if {$mode ni $modes} { lappend modes $mode }
 }
 foreach item [concat [failing_items hold] [failing_items hold_end]] {
@@ -329,7 +334,7 @@ if {[llength [concat [failing_items slew] [failing_items capacitance] [failing_i
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 dict set changes design [cell_changes $cells_before]
-if {[llength [failing_items setup]]} {
+if {[llength [failing_items setup]] || $setup_before < $setup_target} {
     repair_timing -setup -setup_margin $setup_margin
 }
 dict set changes setup [cell_changes $cells_before]

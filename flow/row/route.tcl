@@ -21,6 +21,7 @@ set reports $::env(STAGE_DIR)/reports
 # A tile port's net is a micron of wire from its pin to its buffer in the
 # margin above the stops. Repair is kept off it, so that nothing else joins it.
 set_dont_touch [get_nets -of_objects [get_ports tile_*]]
+set_dont_touch [tile_port_buffers]
 file mkdir $reports
 
 # global route
@@ -33,13 +34,13 @@ report_stage global
 # trees from placement fall short once the routes are known.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 repair_hold_with_hold_cells -hold_margin $hold_margin -hold_missed_only
 
 # Setup once more after hold. On one build the slew buffers of a counter path
 # to the east scan outputs left it 174 ps short, and the hold repair took back
 # the setup fix because it cost hold slack.
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 buffer_bare_ports [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -45,13 +45,15 @@ ROW_LAYOUT_ENV := TECH_LEF=$(ROW_TECH_LEF) CELL_LEFS="$(ROW_CELL_LEFS)" MACRO_LE
 	DONT_USE="$(ROW_DONT_USE)" STOP_TYPICAL_ONLY=$(if $(filter $(ROW_DIR)/provisional/%,$(ROW_STOP_LIB)),1,0)
 
 # A stamp is rewritten only when the checksum of its inputs and settings changes.
+# The new sum goes to a file of the shell's own, so that make runs side by side
+# may check one stamp at once.
 ROW_CLOCK_GATE_MIN_BITS := 16
 ROW_CLOCK_GATE_NAMES := u_counters.*
 ROW_SETTINGS = $(ROW_VT) $(ROW_DONT_USE) $(ROW_THREADS) gates=$(ROW_CLOCK_GATE_MIN_BITS):$(ROW_CLOCK_GATE_NAMES) period=$(LAYOUT_PERIOD_PS)
 define row_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1) && echo '$(ROW_SETTINGS)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; { sha256sum $(1) && echo '$(ROW_SETTINGS)'; } | sha256sum > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: row-synth row-floorplan row-pins row-pdn row-bumps row-place row-timing row-ir row-early row-early-placed row-crossings row-views ROW_ALWAYS

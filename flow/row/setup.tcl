@@ -132,13 +132,29 @@ set stop_chain_order signoff/stop.scan_chains.txt
 # clock tree
 # The trunk's buffers drive up to 160 um of wire each. The top's clk flops hang
 # from a tap beside each leaf, delayed until their mean arrival matches the
-# stop's own insertion delay behind its clock pin (157.3 ps at the slow corner
-# and 95.8 ps at the fast one, from the stop's routed run), so that top and stop
-# registers are clocked together.
+# stop's own insertion delay behind its clock pin, so that top and stop
+# registers are clocked together. The insertion is the routed stop's, which its
+# views' sessions write beside the views (release 1.4's stop: 157.3 ps at the
+# slow corner and 95.8 ps at the fast one), so the taps follow the stop's tree.
 set trunk_root_cell BUFx24_ASAP7_75t_L
 set trunk_cell BUFx16f_ASAP7_75t_L
 set tap_cell_clock BUFx12f_ASAP7_75t_L
 set delay_cell BUFx2_ASAP7_75t_R
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set stop_insertion {slow 157.3 fast 95.8}
+set stop_insertion {}
+foreach corner {slow fast} {
+    set file build/stop/views/ring_stop_insertion_$corner.txt
+    if {[file readable $file]} { dict set stop_insertion $corner [string trim [read [set channel [open $file]]]][close $channel] }
+}
 set tap_tolerance 8.0
+
+# The tile ports' buffers, one under each tile pin. They stay plain buffers of
+# the size that placement gave them: hold on the tile inputs is repaired inside
+# the stops, so no repair resizes them or puts a hold cell in their place.
+proc tile_port_buffers {} {
+    set found {}
+    foreach net [get_nets -of_objects [get_ports tile_*]] {
+        foreach pin [get_pins -quiet -of_objects $net] { lappend found [get_cells -of_objects $pin] }
+    }
+    return [lsort -unique $found]
+}
