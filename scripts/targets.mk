@@ -37,6 +37,14 @@ power-release:
 # unbroken power run reads a baseline 25% higher, which they meet. Release
 # 1.2's row stands exactly at its die-area limit (100,440 um2), so there the
 # unbroken area run fails that line and is judged by its height and width lines.
+# The row's 1.2 GHz runs are not always there, so its 1.06 GHz whole and traffic
+# runs stand in for them, and their own-cell power and drops meet the 1.2 GHz
+# limits as well. The flat cases of both grades read the 1.06 GHz flat reports
+# or copies of them, whose margins also meet the 1.2 GHz limits.
+TARGETS_ROW_1200_STAND_IN := --input row_1200_signoff=$(BUILD)/signoff/row-full/report.json \
+    --input row_1200_power_traffic=$(BUILD)/signoff/row-traffic/report.json
+TARGETS_FLAT := $(BUILD)/row/flat
+
 targets-selftest:
 	rm -rf $(TARGETS_SELFTEST)
 	mkdir -p $(TARGETS_SELFTEST)
@@ -52,7 +60,14 @@ targets-selftest:
 	$(TARGETS_SELFTEST_SCRIPT) --only slvt > $(TARGETS_SELFTEST)/slvt_good.txt
 	! $(TARGETS_SELFTEST_SCRIPT) --only slvt --input stop_def=$(TARGETS_SELFTEST)/stop_all_slvt.def \
 	    > $(TARGETS_SELFTEST)/slvt_broken.txt
+	grep -E "^SLVT share, stop .* 100\.0% .* FAIL$$" $(TARGETS_SELFTEST)/slvt_broken.txt
 	grep -E "^SLVT share of the row's cells .* FAIL$$" $(TARGETS_SELFTEST)/slvt_broken.txt
+
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken row-all-slvt $(TARGETS_SELFTEST)/row_all_slvt.def
+	! $(TARGETS_SELFTEST_SCRIPT) --only slvt --input row_def=$(TARGETS_SELFTEST)/row_all_slvt.def \
+	    > $(TARGETS_SELFTEST)/slvt_top.txt
+	grep -E "^SLVT share, top .* 100\.0% .* FAIL$$" $(TARGETS_SELFTEST)/slvt_top.txt
+	grep -E "^SLVT share of the row's cells .* PASS$$" $(TARGETS_SELFTEST)/slvt_top.txt
 
 	$(TARGETS_SELFTEST_SCRIPT) --write-broken row-height-162 $(TARGETS_SELFTEST)/row_height_162.def
 	-$(TARGETS_SELFTEST_SCRIPT) --only area > $(TARGETS_SELFTEST)/area_good.txt
@@ -115,6 +130,83 @@ targets-selftest:
 	    > $(TARGETS_SELFTEST)/power_unparsed.txt
 	grep -E "^own-cell power, stop, .*power_baseline_unparsed.tsv line [0-9]+ is not 'level window group name mW'.* FAIL$$" \
 	    $(TARGETS_SELFTEST)/power_unparsed.txt
+
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken stop-1200-own-cell-10mw $(TARGETS_SELFTEST)/stop_1200_traffic_10mw.json
+	$(TARGETS_SELFTEST_SCRIPT) $(TARGETS_ROW_1200_STAND_IN) \
+	    --write-broken row-1200-own-cell-10mw $(TARGETS_SELFTEST)/row_1200_traffic_10mw.json
+	$(TARGETS_SELFTEST_SCRIPT) --only grade_power $(TARGETS_ROW_1200_STAND_IN) > $(TARGETS_SELFTEST)/grade_power_good.txt
+	! $(TARGETS_SELFTEST_SCRIPT) --only grade_power $(TARGETS_ROW_1200_STAND_IN) \
+	    --input stop_1200_power_traffic=$(TARGETS_SELFTEST)/stop_1200_traffic_10mw.json \
+	    > $(TARGETS_SELFTEST)/grade_power_stop_high.txt
+	grep -E '^own-cell power at 1\.2 GHz, stop, uniform traffic .* 10\.000 mW .* FAIL$$' \
+	    $(TARGETS_SELFTEST)/grade_power_stop_high.txt
+	grep -E '^own-cell power at 1\.2 GHz, row, uniform traffic .* PASS$$' $(TARGETS_SELFTEST)/grade_power_stop_high.txt
+	! $(TARGETS_SELFTEST_SCRIPT) --only grade_power $(TARGETS_ROW_1200_STAND_IN) \
+	    --input row_1200_power_traffic=$(TARGETS_SELFTEST)/row_1200_traffic_10mw.json \
+	    > $(TARGETS_SELFTEST)/grade_power_row_high.txt
+	grep -E '^own-cell power at 1\.2 GHz, row, uniform traffic .* 10\.000 mW .* FAIL$$' \
+	    $(TARGETS_SELFTEST)/grade_power_row_high.txt
+	! $(TARGETS_SELFTEST_SCRIPT) --only grade_power $(TARGETS_ROW_1200_STAND_IN) \
+	    --input stop_1200_signoff=$(BUILD)/signoff/stop-full/report.json > $(TARGETS_SELFTEST)/grade_power_window.txt
+	grep -E "^own-cell power at 1\.2 GHz, stop, .* has a power window of [0-9]+ ns, not the bench's uniform_traffic window .* FAIL$$" \
+	    $(TARGETS_SELFTEST)/grade_power_window.txt
+
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken stop-1200-ir-high $(TARGETS_SELFTEST)/stop_1200_traffic_ir_high.json
+	$(TARGETS_SELFTEST_SCRIPT) --only grade_ir $(TARGETS_ROW_1200_STAND_IN) > $(TARGETS_SELFTEST)/grade_ir_good.txt
+	! $(TARGETS_SELFTEST_SCRIPT) --only grade_ir $(TARGETS_ROW_1200_STAND_IN) \
+	    --input stop_1200_power_traffic=$(TARGETS_SELFTEST)/stop_1200_traffic_ir_high.json \
+	    > $(TARGETS_SELFTEST)/grade_ir_high.txt
+	grep -E '^IR drop at 1\.2 GHz, both levels .* uniform traffic [0-9.]+% x 1\.25 = [0-9.]+% .* FAIL$$' \
+	    $(TARGETS_SELFTEST)/grade_ir_high.txt
+
+	$(TARGETS_SELFTEST_SCRIPT) --write-broken stop-1200-no-ir $(TARGETS_SELFTEST)/stop_1200_traffic_no_ir.json
+	$(TARGETS_SELFTEST_SCRIPT) $(TARGETS_ROW_1200_STAND_IN) \
+	    --write-broken row-1200-no-ir $(TARGETS_SELFTEST)/row_1200_traffic_no_ir.json
+	! $(TARGETS_SELFTEST_SCRIPT) --only grade_ir $(TARGETS_ROW_1200_STAND_IN) \
+	    --input stop_1200_power_traffic=$(TARGETS_SELFTEST)/stop_1200_traffic_no_ir.json \
+	    --input row_1200_power_traffic=$(TARGETS_SELFTEST)/row_1200_traffic_no_ir.json > $(TARGETS_SELFTEST)/grade_ir_none.txt
+	grep -E '^IR drop at 1\.2 GHz, stop .*stop_1200_traffic_no_ir\.json has no figure ir_drop_pct.* FAIL$$' \
+	    $(TARGETS_SELFTEST)/grade_ir_none.txt
+	grep -E '^IR drop at 1\.2 GHz, row .*row_1200_traffic_no_ir\.json has no figure ir_drop_pct.* FAIL$$' \
+	    $(TARGETS_SELFTEST)/grade_ir_none.txt
+	grep -E '^IR drop at 1\.2 GHz, both levels .*a level has no drop at both workloads.* FAIL$$' \
+	    $(TARGETS_SELFTEST)/grade_ir_none.txt
+
+	$(TARGETS_SELFTEST_SCRIPT) --only flat --input row_flat=$(TARGETS_FLAT) --input row_flat_1200=$(TARGETS_FLAT) \
+	    > $(TARGETS_SELFTEST)/flat_good.txt
+	$(TARGETS_SELFTEST_SCRIPT) --input row_flat=$(TARGETS_FLAT) --write-broken flat-setup-4 $(TARGETS_SELFTEST)/flat_setup_4
+	! $(TARGETS_SELFTEST_SCRIPT) --only flat --input row_flat=$(TARGETS_SELFTEST)/flat_setup_4 \
+	    --input row_flat_1200=$(TARGETS_SELFTEST)/flat_setup_4 > $(TARGETS_SELFTEST)/flat_setup_4.txt
+	grep -E '^flat setup at 1\.2 GHz .* \+4\.0 ps at func slow .* FAIL$$' $(TARGETS_SELFTEST)/flat_setup_4.txt
+	grep -E '^flat setup at 1\.06 GHz .* \+4\.0 ps at func slow .* PASS$$' $(TARGETS_SELFTEST)/flat_setup_4.txt
+
+	$(TARGETS_SELFTEST_SCRIPT) --input row_flat=$(TARGETS_FLAT) \
+	    --write-broken flat-setup-negative $(TARGETS_SELFTEST)/flat_setup_negative
+	! $(TARGETS_SELFTEST_SCRIPT) --only flat --input row_flat=$(TARGETS_SELFTEST)/flat_setup_negative \
+	    --input row_flat_1200=$(TARGETS_FLAT) > $(TARGETS_SELFTEST)/flat_setup_negative.txt
+	grep -E '^flat setup at 1\.06 GHz .* -4\.0 ps at func slow .* FAIL$$' $(TARGETS_SELFTEST)/flat_setup_negative.txt
+
+	$(TARGETS_SELFTEST_SCRIPT) --input row_flat=$(TARGETS_FLAT) --write-broken flat-hold-1 $(TARGETS_SELFTEST)/flat_hold_1
+	! $(TARGETS_SELFTEST_SCRIPT) --only flat --input row_flat=$(TARGETS_SELFTEST)/flat_hold_1 \
+	    --input row_flat_1200=$(TARGETS_SELFTEST)/flat_hold_1 > $(TARGETS_SELFTEST)/flat_hold_1.txt
+	grep -E '^flat hold at 1\.06 GHz .* \+1\.0 ps at shift fast .* FAIL$$' $(TARGETS_SELFTEST)/flat_hold_1.txt
+	grep -E '^flat hold at 1\.2 GHz .* \+1\.0 ps at shift fast .* FAIL$$' $(TARGETS_SELFTEST)/flat_hold_1.txt
+
+	$(TARGETS_SELFTEST_SCRIPT) --input row_flat=$(TARGETS_FLAT) \
+	    --write-broken flat-func-slow-missing $(TARGETS_SELFTEST)/flat_func_slow_missing
+	! $(TARGETS_SELFTEST_SCRIPT) --only flat --input row_flat=$(TARGETS_FLAT) \
+	    --input row_flat_1200=$(TARGETS_SELFTEST)/flat_func_slow_missing > $(TARGETS_SELFTEST)/flat_missing.txt
+	grep -E '^flat setup at 1\.2 GHz .*flat_func_slow_missing/func_slow\.rpt is missing.* FAIL$$' \
+	    $(TARGETS_SELFTEST)/flat_missing.txt
+	grep -E '^flat hold at 1\.2 GHz .*flat_func_slow_missing/func_slow\.rpt is missing.* FAIL$$' \
+	    $(TARGETS_SELFTEST)/flat_missing.txt
+
+	$(TARGETS_SELFTEST_SCRIPT) --input row_flat=$(TARGETS_FLAT) \
+	    --write-broken flat-func-slow-log $(TARGETS_SELFTEST)/flat_func_slow_log
+	! $(TARGETS_SELFTEST_SCRIPT) --only flat --input row_flat=$(TARGETS_FLAT) \
+	    --input row_flat_1200=$(TARGETS_SELFTEST)/flat_func_slow_log > $(TARGETS_SELFTEST)/flat_log.txt
+	grep -E '^flat setup at 1\.2 GHz .*func_slow\.rpt\.log is left over, so the last run failed \(Flat func slow: FAIL, negative slack\).* FAIL$$' \
+	    $(TARGETS_SELFTEST)/flat_log.txt
 
 	printf 'targets:own-cell-power-stop-uniform-traffic raised baseline of the self-test\n' > $(TARGETS_SELFTEST)/pending_open
 	$(TARGETS_SCRIPT) --only power --input pending=$(TARGETS_SELFTEST)/pending_open \

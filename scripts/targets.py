@@ -20,6 +20,8 @@ INPUTS = {
     "stop_signoff": "build/signoff/stop-full/report.json",
     "stop_spares": "build/stop/spares.txt",
     "stop_power_traffic": "build/signoff/stop-traffic/report.json",
+    "stop_1200_signoff": "build/signoff/stop_1200-full/report.json",
+    "stop_1200_power_traffic": "build/signoff/stop_1200-traffic/report.json",
     "row_def": "build/row/eco.def",
     "row_netlist": "build/row/eco.v",
     "row_synth": "build/row/synth/ring_row.v",
@@ -28,6 +30,10 @@ INPUTS = {
     "row_signoff": "build/signoff/row-full/report.json",
     "row_spares": "build/row/spares.txt",
     "row_power_traffic": "build/signoff/row-traffic/report.json",
+    "row_1200_signoff": "build/signoff/row_1200-full/report.json",
+    "row_1200_power_traffic": "build/signoff/row_1200-traffic/report.json",
+    "row_flat": "build/row/flat",
+    "row_flat_1200": "build/row/flat_1200",
     "stop_changes": "",
     "stop_base_def": "build/stop/eco.def",
     "row_changes": "",
@@ -70,6 +76,16 @@ STOP_CELLS_ESTIMATE = 22000
 STOP_CELLS_CEILING = 44000
 TOP_CELLS_ESTIMATE = 12000
 TOP_CELLS_CEILING = 24000
+
+# At 1.2 GHz own cells in the uniform-traffic window may take 10% more energy
+# per cycle than release 1.4's at 1.06 GHz.
+GRADE_OWN_CELL_MW = {"stop": 9.34, "row": 8.89}
+
+# Flat timing, worst over every mode at both corners
+FLAT_MODES = ("func", "mbist", "shift", "capture")
+FLAT_CORNERS = ("slow", "fast")
+FLAT_GRADES = (("1.06 GHz", "row_flat", 0.0), ("1.2 GHz", "row_flat_1200", 10.0))
+FLAT_HOLD_PS = 2.0
 
 # Die area below release 1.2's at each level
 DIE_AREA_UM2 = {"stop": 9871.4, "row": 100440.0}
@@ -123,6 +139,15 @@ def path_of(name):
     if not path:
         raise Missing(f"no file is given for {name}")
     if not os.path.isfile(path):
+        raise Missing(f"{path} is missing")
+    return path
+
+
+def folder_of(name):
+    path = INPUTS[name]
+    if not path:
+        raise Missing(f"no folder is given for {name}")
+    if not os.path.isdir(path):
         raise Missing(f"{path} is missing")
     return path
 
@@ -331,32 +356,29 @@ def check_slvt():
     source = f"{INPUTS['stop_def']}, {INPUTS['row_def']}"
     counts = {}
     for level, name in (("stop", "stop_def"), ("top", "row_def")):
+        counts[level] = None
         try:
             _, _, sections = def_sections(name, ("COMPONENTS",))
             components = def_components(sections["COMPONENTS"], INPUTS[name])
+            total = slvt = 0
+            for master, _ in components.values():
+                if master in MACROS or PHYSICAL_ONLY.match(master):
+                    continue
+                if "_ASAP7_75t_" not in master:
+                    raise Missing(f"cell {master} is not an ASAP7 standard cell")
+                total += 1
+                slvt += master.endswith("_ASAP7_75t_SL")
+            if not total:
+                raise Missing(f"{INPUTS[name]} places no logic cells")
         except Missing as error:
             fail(f"SLVT share, {level}", limit, str(error), INPUTS[name])
-            counts[level] = None
             continue
-        total = slvt = 0
-        for master, _ in components.values():
-            if master in MACROS or PHYSICAL_ONLY.match(master):
-                continue
-            if "_ASAP7_75t_" not in master:
-                fail(f"SLVT share, {level}", limit, f"cell {master} is not an ASAP7 standard cell", INPUTS[name])
-                counts[level] = None
-                break
-            total += 1
-            slvt += master.endswith("_ASAP7_75t_SL")
-        else:
-            counts[level] = (slvt, total)
-            record(f"SLVT share, {level}", "report", f"{slvt} of {total} cells, {100 * slvt / total:.1f}%",
-                   INPUTS[name], None)
+        counts[level] = (slvt, total)
+        share = 100 * slvt / total
+        record(f"SLVT share, {level}", limit, f"{slvt} of {total} cells, {share:.1f}%", INPUTS[name],
+               share <= SLVT_SHARE_PCT)
     if None in counts.values():
         fail(target, limit, "a level could not be counted", source)
-        return
-    if counts["stop"] == (0, 0) or counts["top"][1] == 0:
-        fail(target, limit, "no logic cells found", source)
         return
     slvt = 8 * counts["stop"][0] + counts["top"][0]
     total = 8 * counts["stop"][1] + counts["top"][1]
@@ -671,13 +693,13 @@ def check_row_chains(stop_lengths):
            not crossings and not unwalked)
 
 
-def power_run(level, name, window, whole):
+def power_run(whole_name, name, window, whole):
     report = whole if name is None else read_report(name)
-    label = INPUTS[f"{level}_signoff"] if name is None else INPUTS[name]
-    power = figure(report, name or f"{level}_signoff", "power_mw")
-    length = figure(report, name or f"{level}_signoff", "workload_ns")
-    start = figure(whole, f"{level}_signoff", f"bench_{window}_start_ns")
-    end = figure(whole, f"{level}_signoff", f"bench_{window}_end_ns")
+    label = INPUTS[name or whole_name]
+    power = figure(report, name or whole_name, "power_mw")
+    length = figure(report, name or whole_name, "workload_ns")
+    start = figure(whole, whole_name, f"bench_{window}_start_ns")
+    end = figure(whole, whole_name, f"bench_{window}_end_ns")
     if abs(length - (end - start)) > WINDOW_TOLERANCE * (end - start):
         raise Missing(f"{label} has a power window of {length:.0f} ns, not the bench's {window} window of "
                       f"{end - start:.0f} ns ({start:.0f} to {end:.0f} ns)")
@@ -685,38 +707,40 @@ def power_run(level, name, window, whole):
     return power, drop if isinstance(drop, (int, float)) else None
 
 
-def check_ir():
+def check_ir(title="IR drop", grade=""):
     limit = f"{IR_LIMIT_PCT:.0f}% at {IR_MARGIN} x the larger"
     levels = {}
     for level, share in (("stop", IR_STOP_SHARE_PCT), ("row", IR_ROW_SHARE_PCT)):
-        source = f"{INPUTS[level + '_signoff']}, {INPUTS[level + '_power_traffic']}"
+        whole_name = f"{level}{grade}_signoff"
+        traffic_name = f"{level}{grade}_power_traffic"
+        source = f"{INPUTS[whole_name]}, {INPUTS[traffic_name]}"
         try:
-            whole = read_report(f"{level}_signoff")
-            mbist = power_run(level, None, "mbist", whole)
-            uniform = power_run(level, f"{level}_power_traffic", "uniform_traffic", whole)
-            for run, label in ((mbist, INPUTS[level + "_signoff"]), (uniform, INPUTS[level + "_power_traffic"])):
+            whole = read_report(whole_name)
+            mbist = power_run(whole_name, None, "mbist", whole)
+            uniform = power_run(whole_name, traffic_name, "uniform_traffic", whole)
+            for run, label in ((mbist, INPUTS[whole_name]), (uniform, INPUTS[traffic_name])):
                 if run[1] is None:
                     raise Missing(f"{label} has no figure ir_drop_pct")
         except Missing as error:
-            fail(f"IR drop, {level}", f"share {share}% at the workload", str(error), source)
+            fail(f"{title}, {level}", f"share {share}% at the workload", str(error), source)
             continue
         drops = {"uniform traffic": uniform[1], "MBIST": mbist[1]}
         powers = {"uniform traffic": uniform[0], "MBIST": mbist[0]}
         larger = max(powers, key=powers.get)
         levels[level] = drops
-        record(f"IR drop, {level}", f"share {share}% at the workload",
+        record(f"{title}, {level}", f"share {share}% at the workload",
                f"uniform {powers['uniform traffic']:.1f} mW {drops['uniform traffic']:.2f}%, "
                f"MBIST {powers['MBIST']:.1f} mW {drops['MBIST']:.2f}%, larger {larger}", source, None)
+    source = f"{INPUTS[f'stop{grade}_signoff']}, {INPUTS[f'row{grade}_signoff']}"
     if len(levels) < 2:
-        fail("IR drop, both levels", limit, "a level has no drop at both workloads",
-             f"{INPUTS['stop_signoff']}, {INPUTS['row_signoff']}")
+        fail(f"{title}, both levels", limit, "a level has no drop at both workloads", source)
         return
     totals = {workload: levels["stop"][workload] + levels["row"][workload] for workload in levels["stop"]}
     larger = max(totals, key=totals.get)
     scaled = IR_MARGIN * totals[larger]
-    record("IR drop, both levels", limit,
+    record(f"{title}, both levels", limit,
            f"{larger} {totals[larger]:.2f}% x {IR_MARGIN} = {scaled:.2f}% (worst rail each level)",
-           f"{INPUTS['stop_signoff']}, {INPUTS['row_signoff']}", scaled <= IR_LIMIT_PCT)
+           source, scaled <= IR_LIMIT_PCT)
 
 
 def read_baseline(name):
@@ -759,8 +783,8 @@ def check_power():
             baseline = read_baseline("power_baseline")
             whole = read_report(f"{level}_signoff")
             traffic = read_report(f"{level}_power_traffic")
-            power_run(level, None, "mbist", whole)
-            power_run(level, f"{level}_power_traffic", "uniform_traffic", whole)
+            power_run(f"{level}_signoff", None, "mbist", whole)
+            power_run(f"{level}_signoff", f"{level}_power_traffic", "uniform_traffic", whole)
             runs = {"mbist": (whole, f"{level}_signoff"), "uniform_traffic": (traffic, f"{level}_power_traffic")}
             measured = {window: (figure(report, name, "power_mw"), figure(report, name, "macro_power_mw"))
                         for window, (report, name) in runs.items()}
@@ -786,6 +810,73 @@ def check_power():
             limit = base[window][0]
             record(target, f"< the baseline's {limit:.3f} mW", f"{power:.3f} mW, {power - limit:+.3f} mW",
                    f"{INPUTS[name]}, {INPUTS['power_baseline']}", power < limit)
+
+
+def check_grade_power():
+    for level in ("stop", "row"):
+        target = f"own-cell power at 1.2 GHz, {level}, uniform traffic"
+        limit = f"<= {GRADE_OWN_CELL_MW[level]:.2f} mW"
+        whole_name = f"{level}_1200_signoff"
+        traffic_name = f"{level}_1200_power_traffic"
+        source = f"{INPUTS[whole_name]}, {INPUTS[traffic_name]}"
+        try:
+            whole = read_report(whole_name)
+            traffic = read_report(traffic_name)
+            power_run(whole_name, traffic_name, "uniform_traffic", whole)
+            power = figure(traffic, traffic_name, "power_mw")
+            macro = figure(traffic, traffic_name, "macro_power_mw")
+        except Missing as error:
+            fail(target, limit, str(error), source)
+            continue
+        own = power - macro
+        record(target, limit, f"{own:.3f} mW ({power:.3f} less macro power {macro:.3f})", source,
+               own <= GRADE_OWN_CELL_MW[level])
+
+
+def read_flat(name):
+    folder = folder_of(name)
+    results = []
+    for mode in FLAT_MODES:
+        for corner in FLAT_CORNERS:
+            path = os.path.join(folder, f"{mode}_{corner}.rpt")
+            # A flat run writes its log beside the report and renames it only
+            # when it passes, so a log left there means the report, if any, is
+            # from an earlier run.
+            log = path + ".log"
+            if os.path.exists(log):
+                with open(log, errors="replace") as handle:
+                    verdicts = re.findall(rf"^Flat {mode} {corner}: FAIL.*$", handle.read(), re.M)
+                raise Missing(f"{log} is left over, so the last run "
+                              + (f"failed ({verdicts[-1]})" if verdicts else "failed or has not finished"))
+            if not os.path.isfile(path):
+                raise Missing(f"{path} is missing")
+            with open(path, errors="replace") as handle:
+                lines = re.findall(rf"^Flat {mode} {corner}: setup worst .*$", handle.read(), re.M)
+            if len(lines) != 1:
+                raise Missing(f"{path} has {len(lines) or 'no'} 'Flat {mode} {corner}: setup worst' lines")
+            number = r"(-?\d+(?:\.\d+)?)"
+            match = re.match(rf"Flat {mode} {corner}: setup worst {number} ps, total {number} ps; "
+                             rf"hold worst {number} ps, total {number} ps", lines[0])
+            if not match:
+                raise Missing(f"{path}: unparsed line: {lines[0][:90]}")
+            results.append((float(match.group(1)), float(match.group(3)), f"{mode} {corner}"))
+    return results
+
+
+def check_flat():
+    for grade, name, setup_limit in FLAT_GRADES:
+        checks = ((f"flat setup at {grade}", f">= {setup_limit:.0f} ps, every mode at slow and fast", 0, setup_limit),
+                  (f"flat hold at {grade}", f">= {FLAT_HOLD_PS:.0f} ps, every mode at slow and fast", 1, FLAT_HOLD_PS))
+        try:
+            results = read_flat(name)
+        except Missing as error:
+            for target, limit, _, _ in checks:
+                fail(target, limit, str(error), INPUTS[name])
+            continue
+        for target, limit, column, floor in checks:
+            worst = min(results, key=lambda result: result[column])
+            record(target, limit, f"{worst[column]:+.1f} ps at {worst[2]} (worst of {len(results)} reports)",
+                   INPUTS[name], worst[column] >= floor)
 
 
 def check_cells():
@@ -1118,9 +1209,9 @@ def write_wide_channel(path):
         raise Missing(f"{INPUTS['row_def']} has no placement line for {STOPS[3]}")
 
 
-def write_all_slvt(path):
+def all_slvt(name, path):
     inside = False
-    with open(path_of("stop_def"), errors="replace") as source, open(path, "w") as target:
+    with open(path_of(name), errors="replace") as source, open(path, "w") as target:
         for line in source:
             if line.startswith("COMPONENTS "):
                 inside = True
@@ -1129,6 +1220,14 @@ def write_all_slvt(path):
             elif inside:
                 line = re.sub(r"_ASAP7_75t_(L|R) ", "_ASAP7_75t_SL ", line)
             target.write(line)
+
+
+def write_all_slvt(path):
+    all_slvt("stop_def", path)
+
+
+def write_row_all_slvt(path):
+    all_slvt("row_def", path)
 
 
 def write_chains_without_counts(path):
@@ -1247,6 +1346,74 @@ def write_baseline_unparsed(path):
         out.write("stop\tuniform_traffic\tfigure\town_cell_power_mw\n")
 
 
+def write_grade_traffic(level, path, key, value):
+    # one figure of a 1.2 GHz traffic run set to value, or dropped for None
+    name = f"{level}_1200_power_traffic"
+    report = read_report(name)
+    figure(report, name, key)
+    if value is None:
+        del report["figures"][key]
+    else:
+        report["figures"][key] = value
+    with open(path, "w") as out:
+        json.dump(report, out)
+
+
+def write_own_cell_10mw(level, path):
+    name = f"{level}_1200_power_traffic"
+    write_grade_traffic(level, path, "power_mw", figure(read_report(name), name, "macro_power_mw") + 10.0)
+
+
+def copy_flat(path, edit):
+    # the 1.06 GHz flat reports, each passed through edit(mode, corner, text),
+    # which leaves a report out by returning None
+    folder = folder_of("row_flat")
+    os.makedirs(path, exist_ok=True)
+    for mode in FLAT_MODES:
+        for corner in FLAT_CORNERS:
+            source = os.path.join(folder, f"{mode}_{corner}.rpt")
+            if not os.path.isfile(source):
+                raise Missing(f"{source} is missing")
+            with open(source, errors="replace") as handle:
+                text = edit(mode, corner, handle.read())
+            if text is not None:
+                with open(os.path.join(path, f"{mode}_{corner}.rpt"), "w") as out:
+                    out.write(text)
+
+
+def set_flat_worst(text, mode, corner, check, value):
+    summary = re.compile(rf"^(Flat {mode} {corner}: setup worst )(\S+)( ps, total \S+ ps; hold worst )(\S+)( ps)",
+                         re.M)
+
+    def replace(match):
+        parts = list(match.groups())
+        parts[1 if check == "setup" else 3] = f"{value:.1f}"
+        return "".join(parts)
+
+    text, count = summary.subn(replace, text)
+    if count != 1:
+        raise Missing(f"the {mode} {corner} flat report has no single setup worst line")
+    return text
+
+
+def write_flat_worst(path, mode, corner, check, value):
+    copy_flat(path, lambda report_mode, report_corner, text: set_flat_worst(text, mode, corner, check, value)
+              if (report_mode, report_corner) == (mode, corner) else text)
+
+
+def write_flat_func_slow_missing(path):
+    copy_flat(path, lambda mode, corner, text: None if (mode, corner) == ("func", "slow") else text)
+
+
+def write_flat_func_slow_log(path):
+    # a later func slow run that failed left its log beside the passing report
+    copy_flat(path, lambda mode, corner, text: text)
+    with open(os.path.join(path, "func_slow.rpt"), errors="replace") as handle:
+        text = set_flat_worst(handle.read(), "func", "slow", "setup", -4.0)
+    with open(os.path.join(path, "func_slow.rpt.log"), "w") as out:
+        out.write(text.replace("Flat func slow: PASS", "Flat func slow: FAIL, negative slack"))
+
+
 BREAKS = {"wide-channel": write_wide_channel, "all-slvt": write_all_slvt,
           "dense-stop": write_dense_stop, "row-height-162": write_row_height_162,
           "row-spares-in-strip": write_row_spares_in_strip, "stop-spare-lost": write_stop_spare_lost,
@@ -1254,7 +1421,18 @@ BREAKS = {"wide-channel": write_wide_channel, "all-slvt": write_all_slvt,
           "chains-without-counts": write_chains_without_counts,
           "baseline-raised": write_baseline_raised, "traffic-own-cell-high": write_traffic_own_cell_high,
           "baseline-unparsed": write_baseline_unparsed,
-          "chains-without-pclk-lockups": write_chains_without_pclk_lockups}
+          "chains-without-pclk-lockups": write_chains_without_pclk_lockups,
+          "row-all-slvt": write_row_all_slvt,
+          "stop-1200-own-cell-10mw": lambda path: write_own_cell_10mw("stop", path),
+          "row-1200-own-cell-10mw": lambda path: write_own_cell_10mw("row", path),
+          "stop-1200-ir-high": lambda path: write_grade_traffic("stop", path, "ir_drop_pct", 2.0),
+          "stop-1200-no-ir": lambda path: write_grade_traffic("stop", path, "ir_drop_pct", None),
+          "row-1200-no-ir": lambda path: write_grade_traffic("row", path, "ir_drop_pct", None),
+          "flat-setup-4": lambda path: write_flat_worst(path, "func", "slow", "setup", 4.0),
+          "flat-setup-negative": lambda path: write_flat_worst(path, "func", "slow", "setup", -4.0),
+          "flat-hold-1": lambda path: write_flat_worst(path, "shift", "fast", "hold", 1.0),
+          "flat-func-slow-missing": write_flat_func_slow_missing,
+          "flat-func-slow-log": write_flat_func_slow_log}
 
 
 def print_table():
@@ -1284,7 +1462,8 @@ def cached(function):
     return wrapper
 
 
-GROUPS = ("slvt", "utilisation", "area", "channels", "pins", "chains", "ir", "cells", "clocks", "spares", "power")
+GROUPS = ("slvt", "utilisation", "area", "channels", "pins", "chains", "ir", "cells", "clocks", "spares", "power",
+          "grade_power", "grade_ir", "flat")
 
 
 def main():
@@ -1342,6 +1521,12 @@ def main():
         check_spares()
     if "power" in groups:
         check_power()
+    if "grade_power" in groups:
+        check_grade_power()
+    if "grade_ir" in groups:
+        check_ir("IR drop at 1.2 GHz", "_1200")
+    if "flat" in groups:
+        check_flat()
 
     stale = mark_open_lines()
     print_table()
