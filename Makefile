@@ -349,7 +349,7 @@ gate-report-1200:
 .PHONY: signoff
 SIGNOFF_CHECK_STEPS := stop-check-floorplan stop-mode-timing row-clock-report stop-traffic row-traffic \
 	stop_1200-traffic row_1200-traffic row-flat-timing row-flat-timing-1200 row-abstract row-bump-grid \
-	row-view-compare row-view-compare-selftest row-abutment sim-netlist targets targets-selftest gate-report \
+	row-view-compare row-view-compare-selftest row-abutment row-abutment-1200 sim-netlist targets targets-selftest gate-report \
 	gate-report-1200 handoff
 
 # The stop's layout; its whole runs at both grades beside the row's layout;

@@ -43,8 +43,10 @@ $(ROW_SCAN_LIBS): $(ROW_VIEWS)/ring_row_%.lib: $(ROW_VIEWS)/raw/ring_row_%.lib s
 # figures from flat timing of the sign-off netlists and parasitics, in each
 # mode at SS and FF
 ROW_COMPARE_DIR := $(ROW_VIEWS)/compare
+# Both sides read the constraints at the layout's grade, at which the views
+# are written: the reset and crossing bounds follow the period.
 ROW_COMPARE_ENV = COMPARE_DIR=$(ROW_COMPARE_DIR) COMPARE_CELL_LIBS="$(ROW_CELL_LIBS)" \
-	COMPARE_MACRO_LIBS="$(ROW_LIB_DIR)/fakeregfile_64x64.lib"
+	COMPARE_MACRO_LIBS="$(ROW_LIB_DIR)/fakeregfile_64x64.lib" CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS)
 ROW_COMPARE_CASES := $(foreach mode,func $(ROW_SCAN_MODES),$(foreach corner,$(ROW_VIEW_CHECK_CORNERS),$(mode)_$(corner)))
 ROW_COMPARE_REPORTS := $(foreach case,$(ROW_COMPARE_CASES),$(ROW_COMPARE_DIR)/compare_$(case).rpt)
 compare_mode = $(firstword $(subst _, ,$(1)))
@@ -109,7 +111,7 @@ row-view-compare-selftest: $(ROW_VIEWS)/raw/ring_row_func_slow.lib $(ROW_COMPARE
 	grep -E '^Compare func slow: FAIL, [0-9]+ arcs optimistic' $(ROW_COMPARE_SELFTEST)/unguarded.txt
 
 # Two rows abutted from the LEF and Liberty alone, and the ring between them
-ROW_ABUTMENT_DIR := $(ROW_VIEWS)/abutment
+ROW_ABUTMENT_DIR ?= $(ROW_VIEWS)/abutment
 ROW_ABUTMENT_REPORTS := $(foreach corner,$(ROW_VIEW_CHECK_CORNERS),$(ROW_ABUTMENT_DIR)/abutment_$(corner).rpt)
 
 $(ROW_ABUTMENT_DIR)/ring_row_pair_%.v: $(ROW_VIEWS)/ring_row_%.lib scripts/handoff/rows_top.py
@@ -125,6 +127,11 @@ $(ROW_ABUTMENT_DIR)/abutment_%.rpt: $(ROW_ABUTMENT_DIR)/ring_row_pair_%.v $(ROW_
 
 row-abutment: $(ROW_ABUTMENT_REPORTS)
 	@grep -h -E "^(Abutment|group|ring lanes|credits)" $(ROW_ABUTMENT_REPORTS)
+
+# The same two rows at the 1.2 GHz grade
+.PHONY: row-abutment-1200
+row-abutment-1200:
+	CLK_PERIOD_PS=833 $(MAKE) --no-print-directory row-abutment ROW_ABUTMENT_DIR=$(ROW_VIEWS)/abutment_1200
 
 # Two rows abutted on the chip's one bump grid, from the LEF's bump sites. The
 # report is written whether the grid fits or not, and the target fails with it.

@@ -129,7 +129,15 @@ puts [format "Abutment %s: %d bump sites a row; nearest VDD and VSS sites %.1f u
 # One clk feeds both rows. The pins meet, so the links have no wire. The
 # view's clock-to-output arcs carry no derate and take the chip's 5% like a
 # cell; its setup and hold arcs already hold the row's own.
-create_clock -name clk -period 943 [get_ports clk]
+# The grade (CLK_PERIOD_PS, 943 ps without it) sets the period and the ring
+# budget, which keeps its share of the period.
+set period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 943}]
+if {![dict exists {943 380.0 833 336.0} $period]} {
+    puts "Abutment $corner: FAIL, no speed grade has a clock period of $period ps"
+    exit 2
+}
+set budget [dict get {943 380.0 833 336.0} $period]
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name tck -period 40000 [get_ports tck]
 set_propagated_clock [all_clocks]
@@ -162,13 +170,13 @@ foreach type {min max} {
 set mean [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
 puts [format "Abutment %s: clk insertion %.1f to %.1f ps behind the pin, midpoint %.1f ps" $corner {*}$insertion $mean]
 
-set budget 380.0
 set groups {
     "ring lanes" {u_row_b/ring_west_local_valid u_row_b/ring_west_local_flit* u_row_b/ring_west_express_valid* u_row_b/ring_west_express_flit*}
     "credits"    {u_row_a/ring_east_local_credit* u_row_a/ring_east_local_ready u_row_a/ring_east_express_credit* u_row_a/ring_east_express_ready*}
 }
 set failed 0
-puts [format "%-11s %-6s %6s %9s %9s %9s %8s %11s %11s" group check paths slack arrival required library "sender/380" "receiver/380"]
+puts [format "%-11s %-6s %6s %9s %9s %9s %8s %11s %11s" group check paths slack arrival required library \
+    "sender/[expr {int($budget)}]" "receiver/[expr {int($budget)}]"]
 dict for {group patterns} $groups {
     set ends [get_pins $patterns]
     foreach delay {max min} check {setup hold} {
@@ -182,7 +190,7 @@ dict for {group patterns} $groups {
         # subtracted from the edge, hold added to it.
         set uncertainty [expr {$check eq "setup" ? 28.0 : 8.0}]
         if {$check eq "setup"} {
-            set library [expr {943.0 - $uncertainty - $required}]
+            set library [expr {$period - $uncertainty - $required}]
             set sender [expr {$arrival - $mean}]
             set receiver [expr {$library + $mean}]
         } else {
