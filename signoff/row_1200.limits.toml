@@ -25,3 +25,13 @@ name = ["tile_*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.415]
 output_ns = [0.0, 0.415]
+
+# Release 1.5's margins at the grade, beyond the uncertainty: setup at least
+# +10 ps (the gates' enables among the checks) and hold at least +2 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.002

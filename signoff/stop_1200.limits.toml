@@ -46,3 +46,24 @@ input_ns = [0.0, 0.450]
 name = ["tile_inject_credit", "tile_inject_ready", "tile_inject_limit", "tile_eject_valid", "tile_eject_flit"]
 modes = ["func", "mbist"]
 output_ns = [-0.03, 0.450]
+
+# Release 1.5's margins at the grade, beyond the uncertainty: setup at least
+# +10 ps (the gates' enables among the checks), hold at least +5 ps at the
+# stop, so that flat timing, some 3 to 6 ps worse, keeps +2 ps (review finding
+# S5), and the clock target: insertion 135 to 165 ps at SS, skew at most 25 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "clock_latency_ns"
+min = 0.135
+max = 0.165
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.025
