@@ -13,8 +13,9 @@ of release 1.0. Rows L1 and L2 come from the review of release 1.1, P1
 to P5 from the review of the plan for spare cells and the metal revision of
 release 1.2, E1 to E5 from the review of the plan for revision 2, the
 metal-only change of release 1.3, G1 to G3 from the review of release
-1.2, and Q1 to Q3 from the review of the plan for release 1.4. No
-requirement was eased.
+1.2, Q1 to Q3 from the review of the plan for release 1.4, K1 to K4 from
+the review of release 1.4, and S1 to S5 from the review of the plan for
+release 1.5, the 1.2 GHz speed grade. No requirement was eased.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -600,3 +601,97 @@ Testbench runs are named by their ``+test=`` argument.
        its top logic alone. A line listed in ``tb/pending`` stands as open.
      - ``make targets`` and ``make targets-selftest`` (a stop traffic report
        at 95% of the baseline fails its line), in the release 1.4 run
+   * - K1
+     - Release 1.4's release clone lay outside the project's parent
+       folder, so sign-off's ``lock`` check found no lock to compare in the
+       release run itself.
+     - medium
+     - Release 1.5's release clone is made beside the project's checkout,
+       so that the lock is found and compared at every configuration.
+     - the release 1.5 run, which has not been made yet; the development
+       build's whole runs of all four configurations passed ``lock``
+   * - K2
+     - The counters' gated branches at the row arrived some 60 ps after
+       the rest of the tree and moved the register from which the port
+       budgets count, so the row's setup margin fell from +55.4 to +2.2 ps.
+     - high
+     - After the taps are matched, each gate's clock pin moves up its tap's
+       tree, or takes delay cells, while that brings its registers' mean
+       nearer the tap's. The row's clock report gives the gated registers'
+       mean against the taps' other registers.
+     - ``make row-clock-report``: +17.7 ps at SS behind the gates on the
+       layouts of commit 20bc93f; the row's whole runs, setup +72.2 ps at
+       1.06 GHz and +17.2 ps at 1.2 GHz (run grade-1.5-a)
+   * - K3
+     - The stop's sign-off skew was 29.8 ps against 30 ps, grown from
+       20.7 ps when the power recovery shrank the clock buffers behind the
+       gates, and its insertion 185.7 ps against 135 to 165 ps.
+     - medium
+     - The stop's tree takes SLVT buffers, and the recovery steps a buffer
+       down only while the clock's spread stays within 24 ps. The grade's
+       configuration holds insertion and skew as goals.
+     - whole run ``stop_1200``: insertion 143.7 ps, skew 18.5 ps, goals
+       passed (run grade-1.5-a)
+   * - K4
+     - The stop's input registers load every cycle (0.77 mW in the traffic
+       window of release 1.2).
+     - low
+     - Left as they are, since the stop's own-cell power at 1.2 GHz meets
+       its bound without the change (8.45 mW against 9.34 mW), and loading
+       them on ``valid`` would leave mutants that the locked testbench
+       cannot catch (Q2).
+     - ``make stop_1200-traffic`` (run grade-1.5-a)
+   * - S1
+     - Both stop configurations judge one GDS, so the row would take its
+       stops' power from whichever whole run of the stop came last, and at
+       1.2 GHz could count them at 1.06 GHz power.
+     - high
+     - Each row configuration names its own grade's whole run of the stop
+       as the report of its ``ring_stop`` macro.
+     - whole run ``row_1200`` counts each stop at 25.67 mW, the power of
+       ``stop_1200``, and ``row`` at 22.90 mW, that of ``stop`` (run
+       grade-1.5-a). A first ``row_1200`` run that started while the stop's
+       1.2 GHz run was being made again failed ``levels``, ``power`` and
+       ``ir`` instead of taking the 1.06 GHz run
+   * - S2
+     - The stop's tile budget derived as before would leave the row's tile
+       inputs near -53 ps at 1.2 GHz, since release 1.4's port buffer was
+       a 47.8 ps hold cell, more than the stop's budget leaves outside.
+     - high
+     - The stop's tile budget is the row's 415 ps plus the row's port
+       buffer (up to 20 ps), north-band wire (5 ps) and clock offset (up to
+       10 ps). The row's tile port buffers stay plain buffers under
+       dont_touch through every repair, and the stop repairs hold on its
+       tile inputs for a 10 ps offset.
+     - all 2,160 tile port buffers of the row are BUFx2; the row's worst
+       setup at 1.2 GHz is a tile input at +17.2 ps
+       (``tile_inject_valid[6]``), and flat setup is +25.8 ps over every
+       path (run grade-1.5-a)
+   * - S3
+     - A shorter stop insertion moves the stops' capture registers earlier
+       against the row's reference, so tile and west ring inputs lose setup
+       and stop outputs lose hold.
+     - medium
+     - The row matches its taps to the insertion that the stop's views'
+       sessions write (134.2 ps at SS), and its clock target is the offset
+       of its mean register arrival from the stops' registers.
+     - ``make row-clock-report``: offset +11.3 ps at SS, -3.4 ps at FF;
+       flat timing, setup +81.1 ps at 1.06 GHz and +25.8 ps at 1.2 GHz,
+       hold +4.4 ps at both (run grade-1.5-a)
+   * - S4
+     - The stop's least enable setup slack of +37.0 ps at 0.943 ns would
+       be about -73 ps at 0.833 ns.
+     - medium
+     - The enables are in the baseline table and under the +10 ps setup
+       target. Building the layout at 833 ps let setup repair reach them,
+       so no gate had to move.
+     - ``make gate-report-1200``: least enable setup at SS +37.5 ps at the
+       stop and +88.0 ps at the row (run grade-1.5-a)
+   * - S5
+     - A stop repaired to +2 ps of hold could fall below zero flat, where
+       hold inside a stop reads some 4 to 6 ps worse than alone.
+     - medium
+     - The stop's hold at FF is at least +5 ps in its own sign-off (a goal
+       of ``stop_1200``), and +2 ps is the row's and the flat target.
+     - whole runs ``stop`` and ``stop_1200``: +6.3 ps at FF; flat hold
+       +4.4 ps at FF at both grades (run grade-1.5-a)

@@ -333,6 +333,18 @@ the hand-off manifest, which names the commit that built it. Placing a
 release 1.4 row on a floorplan made for release 1.3 moves the bump grid by
 0.54 um, so the row's origin must follow the offsets above.
 
+Release 1.5 is a faster speed grade of the same function: its one layout is
+signed off at 1.06 GHz and at 1.2 GHz, so a chip may run it at either clock.
+IDCODE still reads 0x20050001, since no function changed. Its outline, bump
+grid and pin positions are release 1.4's, so it drops into the same place,
+but its cells, tree and timing views differ. A chip tells release 1.5's
+layout from release 1.4's by the hand-off manifest (the commit that built it
+and the digests of its GDS, LEF and Liberty files) and by the views' timing,
+not by any register. At 1.2 GHz the ring ports of two abutting rows are
+budgeted at 336 ps a side and the tile ports at 415 ps, the same share of the
+833 ps period as 380 and 470 ps of 943 ps, and both rows must run the same
+grade.
+
 Metal-only changes
 ------------------
 

@@ -661,15 +661,24 @@ three times, binary and symmetric, to the centres of the eight stops' south
 edges. Stop ``i`` has its clock pin at x = 46.188 + 72.576i um, so the
 branches are 145.2, 72.6 and 36.3 um long at the three levels, and every
 stop sees the same wire. The end columns and the strip's clk flops are tapped from the
-trunk with delay that matches the stops' own insertion delay. The match
-counts the registers that no clock gate clocks: the tree builder does not
-balance a gate's branch against its tap, and with the counters' gated flops
-in the mean the tap's other registers came up to 64 ps early.
+trunk with delay that matches the stops' own insertion delay, which the
+stop's view sessions write beside its views (134.2 ps at SS and 89.3 ps at FF
+for release 1.5's stop). The match counts the registers that no clock gate
+clocks. The tree builder does not balance a gate's branch against its tap, so
+after the match each gate's clock pin is moved up its tap's tree, or given
+delay cells, until its registers' mean is as near the tap's as a step allows.
+In release 1.4, without that step, the counters' gated registers saw ``clk``
+some 60 ps after the rest of the strip and moved the register from which the
+port budgets count. The row's clock target is the offset of its mean
+register arrival from the stops' registers, which the row's clock report
+gives.
 
 Inside the stop one tree from the pin reaches every flop and the macros'
-clock pins, which are balanced with the registers. The stop's insertion
-delay target is 150 ps at the slow corner, and its skew within the stop
-30 ps. The row drives each stop's ``clk`` pin from a BUFx16f of its trunk,
+clock pins, which are balanced with the registers. The tree's buffers are
+SLVT. The stop's insertion delay target is 135 to 165 ps at the slow corner
+in sign-off, and its skew within the stop at most 25 ps. The ECO stage's
+power recovery, which makes the clock buffers behind the gates smaller, keeps
+the skew within 24 ps. The row drives each stop's ``clk`` pin from a BUFx16f of its trunk,
 and the stop is timed with a BUFx8 there, the strongest driver that sign-off
 admits at a port. With the BUFx4 of the other ports, the 59 um of wire from
 the pin to the tree's root added about 10 ps. ``pclk`` and ``tck`` are small trees in the strip, each delayed at its
@@ -683,12 +692,61 @@ so every ring and credit port of the stop has (943 + 5 + 30) / 2 = 489 ps
 outside, and the two halves inside add up to the period less wire and skew.
 A scan lane leaves through a lockup latch that opens on the falling edge, so
 its two halves share half a period, (471.5 + 35) / 2 = 253 ps. Tile ports
-take the row's 470 ps plus the same wire and skew, 505 ps. The strip's
+take the row's 470 ps plus the row's port buffer (up to 20 ps), a few
+microns of north-band wire (5 ps) and the offset of the row's mean register
+arrival from the stop's (up to 10 ps), 505 ps in all. The row's tile port
+buffers stay plain buffers, and hold on the tile inputs is repaired inside
+the stop, whose tile inputs may change 10 ps before its mean arrival. The strip's
 control outputs reach the stop within 200 ps, and its counters and status
 registers take the events and fail flags with 450 ps outside. Every output
 holds 30 ps after the edge, which covers the skew for the flop on the other
 side. Flat timing of the row times the paths across these budgets, and in
 row-02 it met them in every mode at SS and FF.
+
+Speed grades
+------------
+
+Release 1.5 closes the same row at 1.2 GHz (a period of 833 ps at SS,
+0.63 V, 100 C) as well as at 1.06 GHz. Each level has one layout, built at
+1.2 GHz, and it is signed off at both grades: the configurations ``stop`` and
+``row`` judge it at 1.06 GHz, ``stop_1200`` and ``row_1200`` at 1.2 GHz. A
+grade's own limits file holds its clock period and port budgets and is read
+ahead of the locked limits, so its entries bind first. One set of
+constraint files serves both grades, with the period as a parameter
+(``CLK_PERIOD_PS``), and the testbench runs at the grade's period, so the
+power windows come from activity at that clock.
+
+The uncertainty stays 28 ps for setup and 8 ps for hold, a fixed jitter and
+margin. The row's port budgets keep their share of the period, because the
+abutting rows and the tiles run on the same clock.
+
+============================= ============== ==============
+budget (ps)                   1.06 GHz       1.2 GHz
+============================= ============== ==============
+clk period                    943            833
+row ring ports                380            336
+row tile ports                470            415
+stop ring ports               489            434
+stop scan lane                253            225.75
+stop tile ports               505            450
+crossing bound, reset bound   943            833
+============================= ============== ==============
+
+``pclk`` (100 MHz, APB budget 4.5 ns), ``tck`` (25 MHz), the TAP and scan
+ports at 40% of their periods, and scan shift and capture at 100 MHz on all
+three clock pins are the same at both grades. MBIST runs at the full clock.
+
+Margins at 1.2 GHz beyond the uncertainty: setup at least +10 ps at SS at
+each level and flat, the clock gates' enables included, and hold at least
++5 ps at FF in the stop's own sign-off and +2 ps at the row and flat, since
+hold inside a stop comes out some 3 to 6 ps worse flat than alone. The stop
+and row configurations at 1.2 GHz hold these as goals, with the stop's clock
+target. Own-cell power in the uniform-traffic window at 1.2 GHz may be at
+most 10% above release 1.4's energy per cycle at 1.06 GHz (9.34 mW at the
+stop, 8.89 mW at the row), and total power at 1.06 GHz stays below release
+1.2's in both windows. SLVT cells make up at most 35% of each level and of
+the whole row. Synthesis maps to LVT and RVT alone, and only setup repair and
+the stop's clock tree take SLVT cells.
 
 Power
 -----

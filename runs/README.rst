@@ -24,6 +24,8 @@ run                                  commit  stage reached WNS   TNS   hold over
 `release-1.3 <release-1.3.rst>`_     93d7dc4 SIGNOFF PASS  55.4  0     10.1 0        0   2,762.0
 `release-1.4-a <release-1.4-a.rst>`_ 9742ae3 SIGNOFF PASS  32.6  0     6.8  0        0   2,872.0
 `release-1.4 <release-1.4.rst>`_     7ab4db6 SIGNOFF PASS  2.2   0     2.4  0        0   2,417.7
+`baseline-1.5 <baseline-1.5.rst>`_   57b9f1c timing, 1.2   -52.8 -1520 2.4  n/a      n/a n/a
+`grade-1.5-a <grade-1.5-a.rst>`_     20bc93f SIGNOFF PASS  17.2  0     4.4  0        0   2,364.1
 ==================================== ======= ============= ===== ===== ==== ======== === ==========
 
 The release-1, release-1.1 and release-1.2 lines are each one make signoff
@@ -44,3 +46,10 @@ with record and the release bars, every own check passed, with the row's
 counters behind gates, hold buffers at the row and the power recovery after
 routing; its line gives the row. The row-02 line covers the whole runs stop-full3 and row-full3 (both SIGNOFF PASS);
 its slack is the row's.
+
+Baseline-1.5 times release 1.4's layouts at 1.2 GHz before any change for
+release 1.5, and groups the failing paths by unit and cause; its line gives
+the row at 1.2 GHz. Grade-1.5-a is the first trial of release 1.5's layouts,
+built at 1.2 GHz and signed off at both grades in all four configurations
+(SIGNOFF PASS), with ``runs/signoff.csv`` recorded from it; its line gives
+the row at 1.2 GHz. It is not a release run.
