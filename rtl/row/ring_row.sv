@@ -74,6 +74,7 @@ module ring_row (
   logic                   apb_hold;
   logic                   tap_hold;
   logic                   apb_rst_n;
+  logic                   apb_response_rst_n;
   logic                   apb_clk_rst_n;
   logic                   tap_rst_n;
   logic                   tap_clk_rst_n;
@@ -128,23 +129,24 @@ module ring_row (
 
   // Resets
   row_reset u_reset (
-    .clk           (clk),
-    .pclk          (pclk),
-    .tck           (tck),
-    .rst_n         (rst_n),
-    .apb_presetn   (apb_presetn),
-    .tap_trst_n    (tap_trst_n),
-    .scan_mode     (scan_mode),
-    .stop_rst_n    (stop_rst_n),
-    .west_rst_n    (west_rst_n),
-    .east_rst_n    (east_rst_n),
-    .core_rst_n    (core_rst_n),
-    .apb_hold      (apb_hold),
-    .tap_hold      (tap_hold),
-    .apb_rst_n     (apb_rst_n),
-    .apb_clk_rst_n (apb_clk_rst_n),
-    .tap_rst_n     (tap_rst_n),
-    .tap_clk_rst_n (tap_clk_rst_n)
+    .clk                (clk),
+    .pclk               (pclk),
+    .tck                (tck),
+    .rst_n              (rst_n),
+    .apb_presetn        (apb_presetn),
+    .tap_trst_n         (tap_trst_n),
+    .scan_mode          (scan_mode),
+    .stop_rst_n         (stop_rst_n),
+    .west_rst_n         (west_rst_n),
+    .east_rst_n         (east_rst_n),
+    .core_rst_n         (core_rst_n),
+    .apb_hold           (apb_hold),
+    .tap_hold           (tap_hold),
+    .apb_rst_n          (apb_rst_n),
+    .apb_response_rst_n (apb_response_rst_n),
+    .apb_clk_rst_n      (apb_clk_rst_n),
+    .tap_rst_n          (tap_rst_n),
+    .tap_clk_rst_n      (tap_clk_rst_n)
   );
 
   // Row ends
@@ -637,33 +639,34 @@ module ring_row (
 
   // Configuration
   row_apb_regs u_apb (
-    .pclk          (pclk),
-    .rst_n         (apb_rst_n),
-    .clk_rst_n     (apb_clk_rst_n),
-    .psel          (apb_psel),
-    .penable       (apb_penable),
-    .pwrite        (apb_pwrite),
-    .paddr         (apb_paddr),
-    .pwdata        (apb_pwdata),
-    .prdata        (apb_prdata),
-    .pready        (apb_pready),
-    .pslverr       (apb_pslverr),
-    .ctrl          (apb_ctrl),
-    .limits        (apb_limits),
-    .node_id       (apb_node_id),
-    .threshold     (apb_threshold),
-    .load_req      (load_req),
-    .load_mask     (load_mask),
-    .load_ack      (load_ack),
-    .config_loaded (config_loaded),
-    .stop_empty    (event_empty),
-    .snapshot_req  (snapshot_req),
-    .snapshot_ack  (snapshot_ack),
-    .snapshot      (snapshot),
-    .result_toggle (result_toggle),
-    .result_busy   (mbist_busy),
-    .result_done   (result_done),
-    .result_flags  (result_flags)
+    .pclk           (pclk),
+    .rst_n          (apb_rst_n),
+    .response_rst_n (apb_response_rst_n),
+    .clk_rst_n      (apb_clk_rst_n),
+    .psel           (apb_psel),
+    .penable        (apb_penable),
+    .pwrite         (apb_pwrite),
+    .paddr          (apb_paddr),
+    .pwdata         (apb_pwdata),
+    .prdata         (apb_prdata),
+    .pready         (apb_pready),
+    .pslverr        (apb_pslverr),
+    .ctrl           (apb_ctrl),
+    .limits         (apb_limits),
+    .node_id        (apb_node_id),
+    .threshold      (apb_threshold),
+    .load_req       (load_req),
+    .load_mask      (load_mask),
+    .load_ack       (load_ack),
+    .config_loaded  (config_loaded),
+    .stop_empty     (event_empty),
+    .snapshot_req   (snapshot_req),
+    .snapshot_ack   (snapshot_ack),
+    .snapshot       (snapshot),
+    .result_toggle  (result_toggle),
+    .result_busy    (mbist_busy),
+    .result_done    (result_done),
+    .result_flags   (result_flags)
   );
 
   row_config_shadow u_config (

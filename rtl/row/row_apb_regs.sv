@@ -8,6 +8,7 @@
 module row_apb_regs (
   input  logic              pclk,
   input  logic              rst_n,
+  input  logic              response_rst_n,
   input  logic              clk_rst_n,
 
   input  logic              psel,
@@ -67,6 +68,7 @@ module row_apb_regs (
   logic            counts_shown_q;
   logic            pready_q;
   logic            pslverr_q;
+  logic            clk_rst_q;
   logic [31:0]     prdata_q;
 
   logic            load_ack_sync;
@@ -148,8 +150,14 @@ module row_apb_regs (
   assign read_only = is_status || is_mbist_status || is_fail_lo || is_fail_hi || is_count;
 
   // Handshake state
+  // The clk reset's copy asserts asynchronously, so it passes a register
+  // before it gates the load request and mask, which it does not clear.
+  always_ff @(posedge pclk) begin
+    clk_rst_q <= clk_rst_n;
+  end
+
   assign load_open = load_req_q != load_ack_sync;
-  assign reload = !loaded_sync && clk_rst_n && !load_open;
+  assign reload = !loaded_sync && clk_rst_q && !load_open;
   assign snapshot_pending = snapshot_req_q != snapshot_ack_sync;
 
   // Transfer
@@ -211,9 +219,11 @@ module row_apb_regs (
     end
   end
 
+  // The response flops reset at the first pclk edge of a reset, so the
+  // reset itself masks them until then: no transfer completes in reset.
   assign prdata = prdata_q;
-  assign pready = pready_q;
-  assign pslverr = pslverr_q;
+  assign pready = pready_q && response_rst_n;
+  assign pslverr = pslverr_q && response_rst_n;
 
   // Configuration registers and their load requests
   always_ff @(posedge pclk) begin

@@ -33,6 +33,7 @@ module row_config_shadow (
   logic            load_req_sync;
   logic            load_seen_q;
   logic            load;
+  logic            apb_hold_q;
   logic [1:0]      ctrl_q;
   logic [3:0][5:0] limits_q;
   logic [7:0][5:0] node_id_q;
@@ -53,7 +54,14 @@ module row_config_shadow (
     load_seen_q <= load_req_sync;
   end
 
-  assign load = (load_req_sync != load_seen_q) && !apb_hold;
+  // The hold window passes a register before it gates the load, so that a
+  // reset pin falling at the load's edge reaches every shadow alike. A toggle
+  // that the reset moves needs two more edges through the synchronizer.
+  always_ff @(posedge clk) begin
+    apb_hold_q <= apb_hold;
+  end
+
+  assign load = (load_req_sync != load_seen_q) && !apb_hold_q;
   assign load_ack = load_seen_q;
 
   // Shadows

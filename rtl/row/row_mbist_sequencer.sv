@@ -47,6 +47,7 @@ module row_mbist_sequencer (
   state_t      state_q;
   logic        start_sync;
   logic        start_seen_q;
+  logic        tap_hold_q;
   logic        start;
   logic [7:0]  empty_q;
   logic [7:0]  arrival_q;
@@ -80,14 +81,21 @@ module row_mbist_sequencer (
     .q   (start_sync)
   );
 
-  // A start that arrives while we run stays pending and is taken once we are idle.
+  // The TAP reset's window passes a register first, so that tap_trst_n falling
+  // at the edge of a start reaches the state, busy and count alike.
   always_ff @(posedge clk) begin
-    if (tap_hold || state_q == Idle) begin
+    tap_hold_q <= tap_hold;
+  end
+
+  // A start that arrives while we run or while clk is in reset stays pending
+  // and is taken once we are idle. Only a TAP reset moves our copy without a run.
+  always_ff @(posedge clk) begin
+    if (tap_hold_q || start) begin
       start_seen_q <= start_sync;
     end
   end
 
-  assign start = (start_sync != start_seen_q) && !tap_hold && state_q == Idle;
+  assign start = (start_sync != start_seen_q) && !tap_hold_q && rst_n && state_q == Idle;
 
   // The acknowledge trails busy by two cycles, so the TAP sees busy high by the
   // time its start stops being pending and never takes the last run's result.

@@ -21,6 +21,7 @@ module row_reset (
   output logic       tap_hold,
 
   output logic       apb_rst_n,
+  output logic       apb_response_rst_n,
   output logic       apb_clk_rst_n,
 
   output logic       tap_rst_n,
@@ -73,8 +74,13 @@ module row_reset (
 
   // Hold windows of the clk receivers
   // A receiver copies the other side's toggle without acting on it while
-  // either side is in reset and for two cycles after, because a reset
-  // changes the toggle without a request behind it.
+  // that side is in reset and for two cycles after, because its reset
+  // changes the toggle without a request behind it. The pclk receivers also
+  // hold through a clk reset, since the full reload that follows it covers
+  // any load they drop. The MBIST start receiver holds for a TAP reset only,
+  // so a start issued during a clk reset stays pending. Each receiver
+  // registers its window before use, because the synchronized reset copies
+  // assert asynchronously.
   always_ff @(posedge clk) begin
     if (!core_rst_q || !clk_apb_rst_n) begin
       apb_guard_q <= 2'b11;
@@ -84,7 +90,7 @@ module row_reset (
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_q || !clk_tap_rst_n) begin
+    if (!clk_tap_rst_n) begin
       tap_guard_q <= 2'b11;
     end else begin
       tap_guard_q <= {tap_guard_q[0], 1'b0};
@@ -92,7 +98,7 @@ module row_reset (
   end
 
   assign apb_hold = !core_rst_q || !clk_apb_rst_n || apb_guard_q[1];
-  assign tap_hold = !core_rst_q || !clk_tap_rst_n || tap_guard_q[1];
+  assign tap_hold = !clk_tap_rst_n || tap_guard_q[1];
 
   // Synchronizers in pclk
   reset_sync u_apb_reset_sync (
@@ -100,6 +106,15 @@ module row_reset (
     .rst_n      (apb_presetn),
     .scan_mode  (scan_mode),
     .rst_sync_n (apb_rst_n)
+  );
+
+  // The APB response's copy keeps its synchronizer in scan mode, so no path
+  // runs from the reset pin to the APB outputs there.
+  reset_sync u_apb_response_reset_sync (
+    .clk        (pclk),
+    .rst_n      (apb_presetn),
+    .scan_mode  (1'b0),
+    .rst_sync_n (apb_response_rst_n)
   );
 
   reset_sync u_apb_clk_reset_sync (

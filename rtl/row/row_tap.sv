@@ -1,8 +1,8 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the two MBIST instructions.
 // Update-DR of MBIST_START flips the start toggle, which clk acknowledges
 // by returning its copy; a start is issued only while none is pending.
-// The controller, instruction register, start toggle and TDO flop clear
-// asynchronously on rst_n, so the TAP resets with TCK stopped.
+// The controller, instruction register, start toggle, open start and TDO
+// flop clear asynchronously on rst_n, so the TAP resets with TCK stopped.
 module row_tap (
   input  logic        tck,
   input  logic        rst_n,
@@ -54,6 +54,7 @@ module row_tap (
   logic [48:0] dr_q;
   logic        bypass_q;
   logic        start_toggle_q;
+  logic        start_open_q;
   logic        tdo_q;
   logic        ack_sync;
   logic        sel_idcode;
@@ -200,11 +201,24 @@ module row_tap (
 
   assign start_toggle = start_toggle_q;
 
+  // Our own start, open until clk acknowledges it. A TAP reset clears the
+  // toggle while the acknowledge still holds the old value, and that mismatch
+  // is no start of ours, so it must not clear the status copy.
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      start_open_q <= 1'b0;
+    end else if (start_issue) begin
+      start_open_q <= 1'b1;
+    end else if (!start_pending) begin
+      start_open_q <= 1'b0;
+    end
+  end
+
   // Status copy, held clear from our own start until it is acknowledged
   row_mbist_result_copy u_result_copy (
     .clk           (tck),
     .rst_n         (1'b1),
-    .clear         (!clk_rst_n || start_issue || start_pending),
+    .clear         (!clk_rst_n || start_issue || (start_open_q && start_pending)),
     .result_toggle (result_toggle),
     .result_busy   (result_busy),
     .result_done   (result_done),
