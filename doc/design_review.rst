@@ -15,7 +15,9 @@ release 1.2, E1 to E5 from the review of the plan for revision 2, the
 metal-only change of release 1.3, G1 to G3 from the review of release
 1.2, Q1 to Q3 from the review of the plan for release 1.4, K1 to K4 from
 the review of release 1.4, and S1 to S5 from the review of the plan for
-release 1.5, the 1.2 GHz speed grade. No requirement was eased.
+release 1.5, the 1.2 GHz speed grade. Rows A1 to A4 are faults of the
+row's reset and handshake logic found after release 1.5. No requirement was
+eased.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -231,7 +233,7 @@ Testbench runs are named by their ``+test=`` argument.
        shadow.
      - high
      - Each reset's minimum length is derived from the hold windows (about
-       9 ns needed for ``apb_presetn``) and set to four periods of the
+       8 ns needed for ``apb_presetn``) and set to four periods of the
        slowest clock it clears plus a quarter: 200 ns, 50 ns and 200 ns.
      - ``test=resets`` (each reset at its minimum length, in each phase of
        the other clocks)
@@ -695,3 +697,53 @@ Testbench runs are named by their ``+test=`` argument.
        of ``stop_1200``), and +2 ps is the row's and the flat target.
      - whole runs ``stop`` and ``stop_1200``: +6.3 ps at FF; flat hold
        +4.4 ps at FF at both grades (run grade-1.5-a)
+   * - A1
+     - A run ends, then ``tap_trst_n`` is pulsed with TCK stopped or
+       running. The reset clears the start toggle while the acknowledge
+       still holds 1, the TAP takes the mismatch for its own pending start,
+       and MBIST_STAT reads done 0 and no flags from then on, after an odd
+       number of starts.
+     - high
+     - The TAP marks its own start as open until the acknowledge returns,
+       and only that mark holds the status copy clear. ``tap_trst_n`` clears
+       the mark, so the copy is kept.
+     - ``test=tap`` (a TAP reset with TCK stopped after one run, and with
+       TCK running after one run and after two)
+   * - A2
+     - ``apb_presetn`` falls between the pclk edge that raises
+       ``apb_pready`` and the next one. The response flop resets only at
+       that next edge, so the master sees the access complete while the APB
+       side is in reset.
+     - high
+     - ``apb_pready`` and ``apb_pslverr`` are masked by a synchronizer of
+       ``apb_presetn`` that clears with the pin and keeps its flops in scan
+       mode.
+     - ``test=resets`` (a monitor at every pclk edge, and the reset 1 to
+       7 ns after ``apb_pready`` rises in a write and a read)
+   * - A3
+     - An MBIST start is issued while ``rst_n`` is low, or 3 ns before its
+       release. The clk side's hold window covered its own reset, so it
+       copied the new toggle without a run and acknowledged it, and the
+       start was lost.
+     - high
+     - The start receiver holds for a TAP reset only, and the sequencer
+       accepts a start only out of reset, so the start stays pending and
+       runs after the reset.
+     - ``test=mbist`` (a start in ``rst_n``, and one 3 ns after its
+       release)
+   * - A4
+     - A pclk or TAP reset falls at the one clk edge at which a shadow load
+       or an MBIST start is taken. The hold window came from synchronizers
+       that assert with the pin and gated some 120 shadow enables and the
+       sequencer's state without a register, so some flops could take the
+       load or start and others not.
+     - medium
+     - Each clk receiver registers its hold window before it gates a load,
+       a snapshot or a start, and the APB side registers its copy of
+       ``rst_n`` before it gates a reload. The register loses no cycle,
+       since a toggle that a reset moves needs two more edges through its
+       synchronizer.
+     - no zero-delay simulation shows it; judged by reading the RTL of
+       ``row_config_shadow``, ``row_mbist_sequencer``, ``row_flit_counters``
+       and ``row_apb_regs``, and ``test=resets`` still passes every reset at
+       its minimum length

@@ -475,7 +475,8 @@ every row, the sum of all rows' EJECT_COUNT registers equals the sum of all
 INJECT_COUNT registers of a second snapshot taken after the first. Note that
 reading STATUS.stop_empty row by row is not enough, because a flit can move
 from a row not yet read into a row already read. A start stays pending, with
-``busy`` high, until its conditions hold.
+``busy`` high, until its conditions hold. A start issued while ``rst_n`` is
+low, or before the row has left it, is accepted once the row is out of reset.
 
 Resets
 ------
@@ -502,7 +503,10 @@ so all stops leave reset at the same edge. A pclk reset alone leaves the
 shadows and traffic as they were, and reads of the read-write registers
 show reset values until software writes again (STATUS shows live values). A clk reset alone reloads every shadow from the APB
 registers before ``cfg_ring_enable`` rises. A TAP reset never starts MBIST.
-No port accepts a transfer while the logic behind it is in reset.
+A shadow load or an MBIST start at the clk edge where a reset falls is taken
+whole or not at all. No port accepts a transfer while the logic behind it is
+in reset. ``apb_pready`` is low from the fall of ``apb_presetn``, so an access
+that the reset cuts short completes after the release.
 
 Scan
 ----

@@ -280,8 +280,9 @@ takes either change as a start. That copy is returned to tck as the
 acknowledge. The TAP ignores a further MBIST_START update while its previous
 start is not yet acknowledged, so at most one start is ever pending.
 
-The sequencer accepts a start when it is idle. A start that arrives during a
-run stays pending and is accepted when the run ends. On accepting, the
+The sequencer accepts a start when it is idle and out of reset. A start that
+arrives during a run, or while the clk side is in reset, stays pending and is
+accepted when the run ends or the reset is over. On accepting, the
 sequencer sets busy, clears done and acknowledges. It then waits until
 CTRL.ring_enable is clear and every stop has reported ``event_empty`` with
 no ``event_arrival`` for 64 consecutive cycles. Any arrival, a non-empty
@@ -360,7 +361,10 @@ only from it.
   except in a cycle in which it takes a copy. Because busy falls first, the
   toggle is never seen while the old busy is still high.
 * The tck side clears its copy in the Update-DR that issues a start, and
-  takes no copy while that start is pending. A run that ends just after the
+  takes no copy while that start is pending. The TAP marks its own start as
+  open until the acknowledge returns. ``tap_trst_n`` clears the toggle and the
+  mark but not the copy, so the toggle then differs from the acknowledge with
+  no start behind it, and the copy keeps the last run's result. A run that ends just after the
   start was issued can then not be reported as its answer, because by the
   time the acknowledge is seen the sequencer has cleared done. A copy is
   taken when TCK runs again if TCK was stopped during a run.
@@ -417,9 +421,23 @@ pins     clk,     ``rst_n``, ``apb_presetn``,   reset synchronizer in each
 ======== ======== ============================= ==============================
 
 A reset of the sending side changes its toggle with no request behind it, so
-the clk side must follow that change rather than act on it. Every clk
-receiver copies the other side's toggle without acting while either side is
-in reset, and for two cycles after, which we call its hold window.
+the clk side must follow that change rather than act on it. A clk receiver
+copies the other side's toggle without acting while that side is in reset
+and for two cycles after, which we call its hold window. The receivers of the
+pclk toggles (configuration load and snapshot) also hold through a clk reset
+and two cycles after it, because the shadows and counters are being cleared
+and the full reload after a clk reset covers any load that they drop. The
+MBIST start receiver holds for a TAP reset only, so a start issued during a
+clk reset stays pending.
+
+The window's reset terms come from synchronizers that assert asynchronously
+with the pin. Each receiver therefore registers its window before the window
+gates a load, a snapshot or a start, and a reset that falls at the edge of a
+load or a start reaches every flop of it alike, so the load or start is taken
+whole or not at all. The register costs none of the window, since a toggle
+that a reset moves needs two more clk edges through its synchronizer. For the
+same reason the APB side registers its copy of ``rst_n`` before it gates a
+reload.
 
 Scan clocking
 ~~~~~~~~~~~~~
@@ -462,8 +480,8 @@ and releases after two edges of its own clock. In clk the synchronized
 each pair of stops, to every stop, both end columns and the strip, so all of
 them enter and leave reset at the same edge. The stops' flops have
 synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
-TAP controller, the instruction register and the start toggle clear
-asynchronously on ``tap_trst_n`` itself, stay off the scan chains, and clear
+TAP controller, the instruction register, the start toggle and its open mark
+clear asynchronously on ``tap_trst_n`` itself, stay off the scan chains, and clear
 with TCK stopped.
 
 The minimum length follows from the hold windows. When a reset clears the
@@ -472,12 +490,13 @@ clock edge after the pin falls, and the toggle that they clear must reach the
 clk receiver before its hold window ends. Take ``apb_presetn``. The pclk
 request toggle clears at most one pclk period (10 ns) after the fall and
 needs up to three clk cycles to cross. The clk hold window lasts until two
-clk edges after the rise for the copy's release and two cycles more, four clk
-cycles in all. The pulse must therefore last at least 10 ns less one clk
-cycle, about 9 ns. For ``rst_n`` the pclk half clears in the same 10 ns,
-while the clk side is held for the synchronizer, the three-stage pipeline and
-the two cycles, seven clk cycles after the rise, so about 4 ns would do. The
-tck half of ``rst_n`` is only the TAP's status copy, which sends nothing back.
+clk edges after the rise for the copy's release, two cycles more and one for
+its register, five clk cycles in all. The pulse must therefore last at least
+10 ns less two clk cycles, about 8 ns. For ``rst_n`` the pclk half clears in
+the same 10 ns, while the clk receivers of the pclk toggles are held for the
+synchronizer, the three-stage pipeline, the two cycles and the register,
+eight clk cycles after the rise, so about 3 ns would do. The tck half of
+``rst_n`` is only the TAP's status copy, which sends nothing back.
 For ``tap_trst_n`` the start toggle clears asynchronously at the fall, well
 inside the clk hold window, so any length works.
 
@@ -489,17 +508,18 @@ synchronizer's release, and we add a quarter for clock tolerance.
 ================= ============================ ============ =========== =========
 reset             domains it clears            slowest      need        minimum
 ================= ============================ ============ =========== =========
-``rst_n``         clk, pclk half, tck half     tck, 40 ns   about 4 ns  200 ns
-``apb_presetn``   pclk, clk half               pclk, 10 ns  about 9 ns  50 ns
+``rst_n``         clk, pclk half, tck half     tck, 40 ns   about 3 ns  200 ns
+``apb_presetn``   pclk, clk half               pclk, 10 ns  about 8 ns  50 ns
 ``tap_trst_n``    tck, clk half                tck, 40 ns   none        200 ns
 ================= ============================ ============ =========== =========
 
-These lengths assume TCK runs. If TCK is stopped during ``rst_n`` or
-``tap_trst_n``, the tck synchronizer stays asserted until two TCK edges after
-TCK restarts, so the TAP's synchronous flops, its status copy among them,
-clear at the first TCK edge. That edge comes before any instruction can be
-shifted, so a stopped TCK changes nothing that software can see. The clk
-half of a TAP reset is covered by the clk hold window while TCK is stopped.
+These lengths assume TCK runs. If TCK is stopped during ``rst_n``, its tck
+synchronizer stays asserted until two TCK edges after TCK restarts, so the
+TAP's status copy clears at the first TCK edge. That edge comes before any
+instruction can be shifted, so a stopped TCK changes nothing that software
+can see. ``tap_trst_n`` clears its flops asynchronously, so it needs no TCK,
+and it leaves the status copy as it was. The clk half of a TAP reset is
+covered by the clk hold window while TCK is stopped.
 pclk must run during ``rst_n`` and ``apb_presetn``, because the pclk half of
 each is what the length protects.
 
@@ -514,10 +534,14 @@ clk reset alone reloads every shadow from the APB registers before
 only as part of the fabric-wide ``rst_n``. A TAP reset alone returns the TAP
 to Test-Logic-Reset with IDCODE loaded, never starts MBIST, and leaves a run
 in progress to finish. No port accepts a transfer while the logic behind it
-is in reset.
+is in reset. The APB response flops reset at the first pclk edge of
+``apb_presetn``, so ``apb_pready`` and ``apb_pslverr`` are also masked by a
+synchronizer of their own, which clears with the pin.
 
 In the scan modes the synchronizers' outputs are replaced by the reset pins,
 so the tester controls every reset, and ``scan_mode`` holds the TAP in reset.
+The APB response's synchronizer is the exception and keeps its flops, so that
+no path runs from ``apb_presetn`` to the APB outputs.
 
 Modes
 -----
