@@ -104,7 +104,7 @@ held for at least its minimum length.
 ================= =========== ============================================
 reset             min. length clock that must run
 ================= =========== ============================================
-``rst_n``         200 ns      ``pclk``
+``rst_n``         200 ns      ``clk`` and ``pclk``
 ``apb_presetn``   50 ns       ``pclk``
 ``tap_trst_n``    200 ns      none, TCK may be stopped
 ================= =========== ============================================
@@ -251,9 +251,9 @@ because a row with its ring enable clear cannot drain. The procedure is:
    read row by row can miss a flit that moves between rows),
 3. clear CTRL.ring_enable in the row to be tested,
 4. load MBIST_START on the row's TAP and pass Update-DR,
-5. poll MBIST_STAT on the TAP, or MBIST_STATUS on APB, until done is 1,
-   then read the 48 fail flags (MBIST_STAT bits 1 to 48, or MBIST_FAIL_LO
-   and MBIST_FAIL_HI),
+5. poll MBIST_STAT on the TAP until done is 1, or MBIST_STATUS on APB until
+   busy has read 1 and then done reads 1, then read the 48 fail flags
+   (MBIST_STAT bits 1 to 48, or MBIST_FAIL_LO and MBIST_FAIL_HI),
 6. set CTRL.ring_enable and CTRL.inject_enable again.
 
 A run takes 4,480 operations, about 4.2 us, after the row has been quiet for

@@ -81,7 +81,10 @@ express ring                 ejection     local (demote)  express
 ============================ ============ =============== ============
 
 The route of a packet's first flit is kept for each input and channel and
-used for its later flits.
+used for its later flits. A first flit is routed with the threshold in force
+at the edge that captures it, so the threshold may change in traffic. The
+node ID may change only while the fabric is drained and CTRL.ring_enable is
+clear.
 
 Lane rotation
 -------------
@@ -229,7 +232,8 @@ written or expected in bit ``b`` (0 to 63) of every macro is
 ``pattern(background, b) ^ invert``, where background 0 is all zeros and
 background ``k`` (1 to 6) is ``(b >> (k-1)) & 1``, stripes of ``2^(k-1)``
 bits. A read compares each macro's word with that data and sets the macro's
-sticky fail flag on a mismatch. ``mbist_clear`` clears all six flags. The
+sticky fail flag on a mismatch. ``mbist_clear`` clears all six flags, and
+wins over a mismatch at the same edge. The
 flags keep their value after MBIST and in functional mode. The stop registers
 the ``mbist_`` inputs once, so a flag is set three edges after the edge at
 which ``mbist_read`` was registered at the port, and the ready outputs follow
@@ -371,7 +375,8 @@ stops' ``cfg_`` inputs. A write to one of these registers loads that
 register's shadow, and only that one, through a handshake between pclk and
 clk. While an earlier load is in flight, a new write to any of them waits
 (``apb_pready`` low) until it completes, so writes reach the stops in the
-order that software issued them. After a clk reset every shadow is loaded
+order that software issued them. The shadow is loaded before the write
+completes. After a clk reset every shadow is loaded
 from the APB registers before ``cfg_ring_enable`` can rise. STATUS.config_loaded
 is high once that load is done.
 
@@ -381,9 +386,9 @@ sixteen counters into the readable registers at one clk edge. A read of a
 counter register while a snapshot is pending waits until it completes.
 
 MBIST status. MBIST_STATUS, MBIST_FAIL_LO and MBIST_FAIL_HI show the result of
-the last completed run. ``done`` is 0 after a clk reset, and from the moment a
-run is started until that run has finished, and the flags then belong to that
-run. ``busy`` is high from the start until the run ends.
+the last completed run. ``done`` is 0 after a clk or pclk reset, and from two
+or three pclk periods after the start is accepted until that run has
+finished, and the flags then belong to that run. ``busy`` is high from the start until the run ends.
 
 TAP
 ---
@@ -500,9 +505,13 @@ tap_trst_n     tck       200 ns       TAP, instruction register, start toggle,
 Each reset asserts asynchronously and is released through a two-flop
 synchronizer. ``rst_n`` reaches every stop through a pipeline of equal depth,
 so all stops leave reset at the same edge. A pclk reset alone leaves the
-shadows and traffic as they were, and reads of the read-write registers
-show reset values until software writes again (STATUS shows live values). A clk reset alone reloads every shadow from the APB
-registers before ``cfg_ring_enable`` rises. A TAP reset never starts MBIST.
+shadows and traffic as they were, reads of the read-write registers show
+reset values until software writes again, the counter registers read 0 until
+the next snapshot, and the MBIST status and fail registers read 0 until the
+next run ends (STATUS shows live values). A configuration write that
+``apb_presetn`` cuts short may or may not have reached its shadow. A clk
+reset alone reloads every shadow from the APB registers before
+``cfg_ring_enable`` rises. A TAP reset never starts MBIST.
 A shadow load or an MBIST start at the clk edge where a reset falls is taken
 whole or not at all. No port accepts a transfer while the logic behind it is
 in reset. ``apb_pready`` is low from the fall of ``apb_presetn``, so an access

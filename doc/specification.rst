@@ -520,8 +520,13 @@ instruction can be shifted, so a stopped TCK changes nothing that software
 can see. ``tap_trst_n`` clears its flops asynchronously, so it needs no TCK,
 and it leaves the status copy as it was. The clk half of a TAP reset is
 covered by the clk hold window while TCK is stopped.
-pclk must run during ``rst_n`` and ``apb_presetn``, because the pclk half of
-each is what the length protects.
+
+``clk`` and ``pclk`` must run while ``rst_n`` is low, and ``pclk`` while
+``apb_presetn`` is low. The clk side resets only on clk edges, since the
+release pipeline has no reset and the stops' flops reset synchronously, so
+``rst_n`` needs at least the clk cycles of its synchronizer, the three-stage
+pipeline and the stops' reset, which the 200 ns minimum gives at the rated
+period.
 
 The final lengths are entered in "Interfaces of the ring row", section
 Resets.
