@@ -692,15 +692,24 @@ branches are 145.2, 72.6 and 36.3 um long at the three levels, and every
 stop sees the same wire. The end columns and the strip's clk flops are tapped from the
 trunk with delay that matches the stops' own insertion delay, which the
 stop's view sessions write beside its views (134.2 ps at SS and 89.3 ps at FF
-for release 1.5's stop). The match counts the registers that no clock gate
-clocks. The tree builder does not balance a gate's branch against its tap, so
-after the match each gate's clock pin is moved up its tap's tree, or given
-delay cells, until its registers' mean is as near the tap's as a step allows.
-In release 1.4, without that step, the counters' gated registers saw ``clk``
-some 60 ps after the rest of the strip and moved the register from which the
-port budgets count. The row's clock target is the offset of its mean
-register arrival from the stops' registers, which the row's clock report
-gives.
+for release 1.5's stop). The tree builder does not balance a gate's branch
+against its tap, so each gate's clock pin is first moved up its tap's tree,
+or given delay cells, until its registers' mean is as near the tap's as a
+step allows. In release 1.4, without that step, the counters' gated
+registers saw ``clk`` some 60 ps after the rest of the strip and moved the
+register from which the port budgets count. The taps are matched after the
+gates, because the gates' moves load the taps' trees, and the match counts
+the registers that no clock gate clocks. A delay cell goes ahead of a tap
+only where it brings the gap nearer zero.
+
+The row's clock target is the offset of its mean register arrival from the
+stops' registers, which the row's clock report gives and which the stops'
+tile budget allows to be 10 ps either way. The two end columns hold half of
+the top's clk registers, so their taps hang behind their stops' leaves, while
+the six inner taps stand beside their leaves on the same branch net. With
+every tap behind its leaf the offset was +16.3 ps at SS, and with every tap
+beside it -15.2 ps at FF. The split gives +6.5 ps at SS and -6.7 ps at FF on
+the routed row (run repair-a).
 
 Inside the stop one tree from the pin reaches every flop and the macros'
 clock pins, which are balanced with the registers. The tree's buffers are

@@ -99,14 +99,23 @@ foreach name {half quarter} {
     set level $next_level
     set spans $next_spans
 }
+# The tile ports' budget counts from the mean arrival at the top's registers,
+# and the stops allow it to sit within 10 ps of their own registers. The end
+# columns' taps hold half of those registers and hang behind their stops'
+# leaves. The inner taps stand beside their leaves on the same branch net,
+# and are delayed below as far as they need. With every tap behind its leaf
+# the mean came 16 ps after the stops' registers at SS, and with every tap
+# beside it 15 ps before them at FF.
 set taps {}
 for {set stop 0} {$stop < $stop_count} {incr stop} {
     set x [lindex $stop_x $stop]
-    set leaf [trunk_buffer clk_leaf_$stop $trunk_cell [lindex $level [expr {$stop / 2}]] $x $trunk_y]
+    set branch [lindex $level [expr {$stop / 2}]]
+    set leaf [trunk_buffer clk_leaf_$stop $trunk_cell $branch $x $trunk_y]
     [dict get $stop_pins $stop] connect $leaf
-    lappend taps [trunk_buffer clk_tap_$stop $tap_cell_clock $leaf [expr {$x + $trunk_site_width}] $trunk_y]
+    set tap_input [expr {$stop == 0 || $stop == $stop_count - 1 ? $leaf : $branch}]
+    lappend taps [trunk_buffer clk_tap_$stop $tap_cell_clock $tap_input [expr {$x + $trunk_site_width}] $trunk_y]
 }
-puts "Clock trunk: root, 2 + 4 branch buffers and $stop_count leaves, each leaf with a tap for the top's registers"
+puts "Clock trunk: root, 2 + 4 branch buffers and $stop_count leaves, the end columns' taps behind their leaves and the others beside them"
 
 # The top's clk registers go to the tap of the nearest stop, the end columns to
 # the end stops.
@@ -151,30 +160,13 @@ lappend tree_nets {*}$gated_nets
 clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -sink_clustering_size 40 -buf_list $clock_buffers
 foreach flop $spare_flops { $flop setDoNotTouch 1 }
 
-# taps delayed to the stops' own insertion
-# The tap's registers should see clk when the stop's registers do: the stop pin's
-# arrival plus the stop's insertion delay, at the slow corner. Buffers go in
-# ahead of the tap one at a time, until the gap is under half a buffer's delay.
+# arrivals as built
+# One delay cell adds some 28 ps at the slow corner.
+set delay_step 28.0
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 report_clock_arrivals built
-for {set round 0} {$round < 24} {incr round} {
-    set arrivals [dict get [tap_arrivals] slow]
-    set changed 0
-    for {set stop 0} {$stop < $stop_count} {incr stop} {
-        set wanted [expr {[clock_arrival [get_pins u_stop_$stop/clk] slow] + [dict get $stop_insertion slow]}]
-        set gap [expr {$wanted - [mean [dict get $arrivals $stop]]}]
-        if {$gap > $tap_tolerance} {
-            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clk_tap_$stop/A] \
-                -buffer_name clk_tap_delay_$stop -net_name clk_tap_wire_$stop
-            set changed 1
-        }
-    }
-    if {!$changed} break
-    estimate_parasitics -placement
-}
-puts "Clock trunk: taps matched in $round rounds"
 
 # gated branches balanced against their taps
 # The tree builder builds each gate's branch but does not balance it against
@@ -247,7 +239,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $tap_of $name]} { lappend gates $inst }
 }
 set gate_delay_count 0
-set gate_delay_step 28.0
+set gate_delay_step $delay_step
 for {set round 0} {$round < 8} {incr round} {
     set tap_means {}
     dict for {stop values} [dict get [tap_arrivals] slow] { dict set tap_means $stop [mean $values] }
@@ -292,6 +284,30 @@ for {set round 0} {$round < 8} {incr round} {
     if {!$moved} break
     estimate_parasitics -placement
 }
+
+# taps delayed to the stops' own insertion
+# The tap's registers should see clk when the stop's registers do: the stop pin's
+# arrival plus the stop's insertion delay, at the slow corner. Buffers go in
+# ahead of the tap one at a time, each only where it brings the gap nearer
+# zero, so a tap ends within half a buffer's delay of its stop. One delay cell
+# adds some 28 ps at the slow corner. The match follows the gates' moves,
+# which load the taps' trees and made them some 15 ps later.
+for {set round 0} {$round < 24} {incr round} {
+    set arrivals [dict get [tap_arrivals] slow]
+    set changed 0
+    for {set stop 0} {$stop < $stop_count} {incr stop} {
+        set wanted [expr {[clock_arrival [get_pins u_stop_$stop/clk] slow] + [dict get $stop_insertion slow]}]
+        set gap [expr {$wanted - [mean [dict get $arrivals $stop]]}]
+        if {$gap > $tap_tolerance && abs($gap - $delay_step) < $gap} {
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clk_tap_$stop/A] \
+                -buffer_name clk_tap_delay_$stop -net_name clk_tap_wire_$stop
+            set changed 1
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+puts "Clock trunk: taps matched in $round rounds"
 
 # pclk and tck delayed to clk
 # In shift and capture the tester drives all three clock pins from one clock,

@@ -317,11 +317,16 @@ proc router_faults {drc_file} {
     list $faulty [lsort -unique $open]
 }
 
+# A tile port's buffer is dont_touch, and odb refuses to disconnect its pins,
+# so the pin that marks the net is the first one on another cell.
 proc touch_net {net} {
-    foreach iterm [lrange [$net getITerms] 0 0] {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} continue
         $iterm disconnect
         $iterm connect $net
+        return
     }
+    error "no pin of [$net getName] is free to mark it for routing"
 }
 
 # edits
