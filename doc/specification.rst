@@ -704,12 +704,14 @@ only where it brings the gap nearer zero.
 
 The row's clock target is the offset of its mean register arrival from the
 stops' registers, which the row's clock report gives and which the stops'
-tile budget allows to be 10 ps either way. The two end columns hold half of
-the top's clk registers, so their taps hang behind their stops' leaves, while
-the six inner taps stand beside their leaves on the same branch net. With
-every tap behind its leaf the offset was +16.3 ps at SS, and with every tap
-beside it -15.2 ps at FF. The split gives +6.5 ps at SS and -6.7 ps at FF on
-the routed row (run repair-a).
+tile budget counts as 10 ps. Every tap hangs behind its stop's leaf, because
+the two end columns hold half of the top's clk registers and their ring
+inputs are padded for hold against the mean. Inner taps beside their leaves
+brought the offset within 7 ps at both corners, but left the columns 9 ps
+after the mean at FF and their inputs with more padding. The routed row has
++11.4 ps at SS and -3.4 ps at FF (run repair-a). The 1.4 ps over the budget's
+10 ps comes out of the stops' own margin, and the tile inputs keep +13.2 ps
+of setup at 1.2 GHz.
 
 Inside the stop one tree from the pin reaches every flop and the macros'
 clock pins, which are balanced with the registers. The tree's buffers are
@@ -914,7 +916,16 @@ less than BUFx2 and BUFx4: at FF, with a middle slew and load, HB4xp67 gives
 37.8 ps for 0.36 fJ of internal energy a cycle and BUFx2 16.7 ps for 0.66 fJ.
 The ring inputs need their padding, since their budget counts from a register
 near the mean clock arrival, whose early arrival lies some 30 ps before the
-end columns' late one at FF. The stop keeps BUFx2 and BUFx4 for hold: with the
+end columns' late one at FF. The ring ports' buffers, like the tile ports',
+are kept from every repair, so the padding goes behind them: the hold repair
+had resized the buffer at 640 of the 660 ring inputs into a hold cell, whose
+delay grows with the slew that an abutting row drives. The clock and route
+stages pad on their estimates, and on the routed row a ring input kept some
+55 ps of hold slack at FF, some 280 ps of padding at SS. The ECO therefore
+steps each ring input's hold cells down in size while its least hold slack
+at FF on sign-off's parasitics stays at 7 ps. Before that step a receiving
+row needed 343 to 358 ps of its 336 ps ring budget against an abutting row
+at 1.2 GHz, and after it 271 ps (run repair-a). The stop keeps BUFx2 and BUFx4 for hold: with the
 hold buffers its route stage padded the inputs with cells so slow at SS that
 setup missed by 43 ps on the global routes.
 

@@ -23,9 +23,12 @@ if {[dict size $stop_insertion] != 2} {
 }
 
 # A tile port's net is a micron of wire from its pin to its buffer in the
-# margin above the stops. Repair is kept off it, so that nothing else joins it.
+# margin above the stops. Repair is kept off it, so that nothing else joins it,
+# and off the ring ports' nets and buffers alike (setup.tcl).
 set_dont_touch [get_nets -of_objects [get_ports tile_*]]
 set_dont_touch [tile_port_buffers]
+set_dont_touch [get_nets -of_objects [get_ports ring_*]]
+set_dont_touch [ring_port_buffers]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -99,23 +102,18 @@ foreach name {half quarter} {
     set level $next_level
     set spans $next_spans
 }
-# The tile ports' budget counts from the mean arrival at the top's registers,
-# and the stops allow it to sit within 10 ps of their own registers. The end
-# columns' taps hold half of those registers and hang behind their stops'
-# leaves. The inner taps stand beside their leaves on the same branch net,
-# and are delayed below as far as they need. With every tap behind its leaf
-# the mean came 16 ps after the stops' registers at SS, and with every tap
-# beside it 15 ps before them at FF.
+# Each tap hangs behind its stop's leaf. With the inner taps beside their
+# leaves the mean came within 7 ps of the stops' registers, but the end
+# columns then saw clk 9 ps after the mean at FF, so the ring inputs into
+# them took more hold padding.
 set taps {}
 for {set stop 0} {$stop < $stop_count} {incr stop} {
     set x [lindex $stop_x $stop]
-    set branch [lindex $level [expr {$stop / 2}]]
-    set leaf [trunk_buffer clk_leaf_$stop $trunk_cell $branch $x $trunk_y]
+    set leaf [trunk_buffer clk_leaf_$stop $trunk_cell [lindex $level [expr {$stop / 2}]] $x $trunk_y]
     [dict get $stop_pins $stop] connect $leaf
-    set tap_input [expr {$stop == 0 || $stop == $stop_count - 1 ? $leaf : $branch}]
-    lappend taps [trunk_buffer clk_tap_$stop $tap_cell_clock $tap_input [expr {$x + $trunk_site_width}] $trunk_y]
+    lappend taps [trunk_buffer clk_tap_$stop $tap_cell_clock $leaf [expr {$x + $trunk_site_width}] $trunk_y]
 }
-puts "Clock trunk: root, 2 + 4 branch buffers and $stop_count leaves, the end columns' taps behind their leaves and the others beside them"
+puts "Clock trunk: root, 2 + 4 branch buffers and $stop_count leaves, each leaf with a tap for the top's registers"
 
 # The top's clk registers go to the tap of the nearest stop, the end columns to
 # the end stops.

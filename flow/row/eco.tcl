@@ -22,11 +22,14 @@ set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# As in routing, repair is kept off the tile ports' nets. They are freed again
+# As in routing, repair is kept off the tile and ring ports' nets. They are freed again
 # before their wires are laid anew.
 set tile_nets [get_nets -of_objects [get_ports tile_*]]
 set_dont_touch $tile_nets
 set_dont_touch [tile_port_buffers]
+set ring_nets [get_nets -of_objects [get_ports ring_*]]
+set_dont_touch $ring_nets
+set_dont_touch [ring_port_buffers]
 
 # sign-off's items
 set items_file [open $::env(ECO_ITEMS)]
@@ -343,6 +346,70 @@ if {[llength [failing_items setup]] || $setup_before < $setup_target} {
     repair_timing -setup -setup_margin $setup_margin
 }
 dict set changes setup [cell_changes $cells_before]
+# ring inputs' hold padding trimmed
+# The clock and routing stages pad hold on their estimates, and on the routed
+# row a ring input kept some 55 ps of hold slack at FF behind four hold cells
+# (ring_west_express_flit[170]). At SS that padding is some 280 ps, and a
+# receiving row's inputs took 358 ps of its 336 ps ring budget against an
+# abutting row at 1.2 GHz. Each hold cell behind a ring input's buffer steps
+# down the hold cells' sizes while the input's least hold slack at FF stays
+# at the floor and the guard, and no slew limit breaks.
+proc ring_input_chain {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set cells {}
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set loads {}
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+        if {[llength $loads] != 1} { return {} }
+        set inst [[lindex $loads 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|HB)} $master]} {
+            set end [get_pins [string map {\\ ""} [$inst getName]]/[[[lindex $loads 0] getMTerm] getName]]
+            return [list $cells $end]
+        }
+        if {[string match HB* $master]} { lappend cells $inst }
+        set net [[$inst findITerm Y] getNet]
+    }
+    return {}
+}
+set hold_sizes {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set ring_hold_floor [expr {$recover_hold_floor + $hold_guard}]
+set trimmed 0
+set trimmed_inputs 0
+set unchained 0
+set slews [slew_violations]
+set hold_names [lmap name $hold_sizes { string cat */ $name }]
+unset_dont_use [get_lib_cells $hold_names]
+foreach port [get_ports {ring_west_local_valid ring_west_local_flit* ring_west_express_valid* ring_west_express_flit*
+        ring_east_local_credit* ring_east_local_ready ring_east_express_credit* ring_east_express_ready*}] {
+    set chain [ring_input_chain [get_full_name $port]]
+    # an input that fans out to more than one cell keeps its padding
+    if {![llength $chain]} { incr unchained; continue }
+    lassign $chain cells end
+    if {![llength $cells] || [least_hold $end] < $ring_hold_floor} continue
+    set stepped 0
+    foreach inst $cells {
+        set name [string map {\\ ""} [$inst getName]]
+        while 1 {
+            set master [[$inst getMaster] getName]
+            set at [lsearch -exact $hold_sizes $master]
+            if {$at < 0 || $at == [llength $hold_sizes] - 1} break
+            replace_cell $name [lindex $hold_sizes $at+1]
+            if {[least_hold $end] >= $ring_hold_floor && [slew_violations] <= $slews} {
+                incr stepped
+                continue
+            }
+            replace_cell $name $master
+            break
+        }
+    }
+    incr trimmed $stepped
+    if {$stepped} { incr trimmed_inputs }
+}
+set_dont_use [get_lib_cells $hold_names]
+puts "ECO: ring inputs' hold cells stepped down $trimmed times at $trimmed_inputs inputs, least hold at FF kept at $ring_hold_floor ps; $unchained inputs fan out and were left"
+dict set changes trim [cell_changes $cells_before]
+
 # power recovery after routing (flow/common/power_recovery.tcl): data cells
 # to a setup margin, then the clock buffers behind the counters' gates
 set listed [lmap item [failing_items hold_end] { lindex $item 5 0 }]
@@ -392,6 +459,7 @@ if {[llength [failing_items port_buffers]]} {
 }
 dict set changes ports [cell_changes $cells_before]
 unset_dont_touch $tile_nets
+unset_dont_touch $ring_nets
 
 # Only new and resized cells are legalized, so that the rest keep their wires.
 set held {}

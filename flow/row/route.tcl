@@ -19,9 +19,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(STAGE_DIR)/reports
 
 # A tile port's net is a micron of wire from its pin to its buffer in the
-# margin above the stops. Repair is kept off it, so that nothing else joins it.
+# margin above the stops. Repair is kept off it, so that nothing else joins it,
+# and off the ring ports' nets and buffers alike (setup.tcl).
 set_dont_touch [get_nets -of_objects [get_ports tile_*]]
 set_dont_touch [tile_port_buffers]
+set_dont_touch [get_nets -of_objects [get_ports ring_*]]
+set_dont_touch [ring_port_buffers]
 file mkdir $reports
 
 # global route

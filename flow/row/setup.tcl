@@ -152,8 +152,20 @@ set tap_tolerance 8.0
 # the size that placement gave them: hold on the tile inputs is repaired inside
 # the stops, so no repair resizes them or puts a hold cell in their place.
 proc tile_port_buffers {} {
+    port_buffers tile_*
+}
+
+# The ring ports' buffers, kept alike. Hold repair otherwise resized a ring
+# input's buffer to a hold cell (HB3xp67 at 505 of the 660 inputs), whose
+# setup then grew with the slew that an abutting row's output drives, and a
+# receiving row needed 342 ps of its 336 ps ring budget at 1.2 GHz.
+proc ring_port_buffers {} {
+    port_buffers ring_*
+}
+
+proc port_buffers {pattern} {
     set found {}
-    foreach net [get_nets -of_objects [get_ports tile_*]] {
+    foreach net [get_nets -of_objects [get_ports $pattern]] {
         foreach pin [get_pins -quiet -of_objects $net] { lappend found [get_cells -of_objects $pin] }
     }
     return [lsort -unique $found]
