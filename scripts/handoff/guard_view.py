@@ -19,8 +19,9 @@ import sys
 # capture clock's insertion, while the row bounds each reset path with
 # -ignore_clock_latency, so the view was up to 352.7 ps short (tap_trst_n,
 # func SS) on release 1.2, 365.4 ps on release 1.4, whose clock comes later
-# to the TAP's registers, and 405.8 ps on release 1.5 (apb_presetn, func SS),
-# whose pclk tree is delayed to the row's later clk insertion. The compare
+# to the TAP's registers, 405.8 ps on release 1.5 (apb_presetn, func SS),
+# whose pclk tree is delayed to the row's later clk insertion, and 444.7 ps on
+# the row of run repair-a (apb_presetn, func SS). The compare
 # fails on any arc still optimistic, so a margin that falls short on a new
 # layout stops the hand-off.
 MARGINS = {
@@ -28,7 +29,7 @@ MARGINS = {
     "hold": 16.0,
     "late": 26.0,
     "early": 18.0,
-    "reset": 410.0,
+    "reset": 450.0,
 }
 RESETS = ("rst_n", "apb_presetn", "tap_trst_n")
 
