@@ -26,6 +26,7 @@ run                                  commit  stage reached WNS   TNS   hold over
 `release-1.4 <release-1.4.rst>`_     7ab4db6 SIGNOFF PASS  2.2   0     2.4  0        0   2,417.7
 `baseline-1.5 <baseline-1.5.rst>`_   57b9f1c timing, 1.2   -52.8 -1520 2.4  n/a      n/a n/a
 `grade-1.5-a <grade-1.5-a.rst>`_     20bc93f SIGNOFF PASS  17.2  0     4.4  0        0   2,364.1
+`repair-a <repair-a.rst>`_           c94d526 SIGNOFF PASS  13.2  0     5.4  0        0   2,388.2
 ==================================== ======= ============= ===== ===== ==== ======== === ==========
 
 The release-1, release-1.1 and release-1.2 lines are each one make signoff
@@ -53,3 +54,9 @@ the row at 1.2 GHz. Grade-1.5-a is the first trial of release 1.5's layouts,
 built at 1.2 GHz and signed off at both grades in all four configurations
 (SIGNOFF PASS), with ``runs/signoff.csv`` recorded from it; its line gives
 the row at 1.2 GHz. It is not a release run.
+
+Repair-a lays the row out again after the repair of four reset and handshake
+faults in its top logic, with the stop unchanged, and signs it off at both
+grades in all four configurations (SIGNOFF PASS) on the development build,
+with ``runs/signoff.csv`` recorded from it; its line gives the row at
+1.2 GHz. It is not a release run.
