@@ -399,14 +399,15 @@ match the functional ones, since the clock trees are the same. In capture,
 
 Every arc of a view is at least as pessimistic as flat timing of the row at
 its port. The views as written were up to 22 ps optimistic against flat
-timing at the data ports and up to 353 ps at the resets, so each one is
+timing at the data ports and up to 445 ps at the resets, so each one is
 guarded by a fixed amount for each kind of arc.
 
 =============================== ========== =========================================
 arc                             guard      widest optimistic gap before the guard
 =============================== ========== =========================================
 setup                           +5 ps      1.3 ps (``apb_pwdata[19]``, 1.2, SS)
-setup of the three resets       +356 ps    352.7 ps (``tap_trst_n``, 1.1, func SS)
+setup of the three resets       +450 ps    444.7 ps (``apb_presetn``, run repair-a,
+                                           func SS)
 hold                            +16 ps     12.7 ps (``tile_inject_flit[274]``, 1.2,
                                            SS)
 clock-to-output, late           +26 ps     22.3 ps (``scan_out[0]``, 1.2, SS)
@@ -424,7 +425,9 @@ lockup latch at the end of each chain, which the model times less exactly
 than the flops behind the other outputs. The resets need a guard of their
 own because their setup arcs credit the capture clock's insertion, while the
 row's constraints bound every reset path as a plain delay that ignores clock
-latency. The guard is applied to the written view by
+latency. Their gap grows with the insertion of the pclk and tck trees, which
+are delayed to the clk registers', so their guard follows the latest layout
+(352.7 ps on release 1.2, 405.8 ps on release 1.5's first trial). The guard is applied to the written view by
 ``scripts/handoff/guard_view.py``, which holds the figures above, and each
 view's header comment states it.
 
