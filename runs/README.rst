@@ -27,6 +27,7 @@ run                                  commit  stage reached WNS   TNS   hold over
 `baseline-1.5 <baseline-1.5.rst>`_   57b9f1c timing, 1.2   -52.8 -1520 2.4  n/a      n/a n/a
 `grade-1.5-a <grade-1.5-a.rst>`_     20bc93f SIGNOFF PASS  17.2  0     4.4  0        0   2,364.1
 `repair-a <repair-a.rst>`_           c94d526 SIGNOFF PASS  13.2  0     5.4  0        0   2,388.2
+`release-1.5 <release-1.5.rst>`_     ebc425f SIGNOFF PASS  13.2  0     5.4  0        0   2,388.2
 ==================================== ======= ============= ===== ===== ==== ======== === ==========
 
 The release-1, release-1.1 and release-1.2 lines are each one make signoff
@@ -60,3 +61,7 @@ faults in its top logic, with the stop unchanged, and signs it off at both
 grades in all four configurations (SIGNOFF PASS) on the development build,
 with ``runs/signoff.csv`` recorded from it; its line gives the row at
 1.2 GHz. It is not a release run.
+Release-1.5 is the release: one make signoff from a fresh clone of ebc425f
+beside the checkout, all four configurations SIGNOFF PASS with lock, record
+and the release bars, every own check passed; its line gives the row at
+1.2 GHz.

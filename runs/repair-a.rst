@@ -152,6 +152,6 @@ stop's figures are those of grade-1.5-a, since its layout did not change.
 What was not run
 ----------------
 
-No release run, one clean ``make signoff`` from a fresh clone, was made for
-these layouts in this record. The hand-off SDC is still written at 1.06 GHz
-alone.
+The release run of these layouts is run release-1.5
+(``runs/release-1.5.rst``), which reproduced them byte for byte. The
+hand-off SDC is still written at 1.06 GHz alone.
